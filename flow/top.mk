@@ -3,9 +3,9 @@ TOP_DESIGN := design.json
 TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 TOP_SDC := sdc/tre_top.sdc
 
-# slice views come from the slice's placed database until it is routed
-SLICE_VIEW_DB ?= $(SLICE)/place.odb
-SLICE_VIEW_SPEF ?=
+# slice views come from the routed slice and its parasitics
+SLICE_VIEW_DB ?= $(SLICE)/final.odb
+SLICE_VIEW_SPEF ?= $(SLICE)/final.spef
 TOP_VIEWS := $(TOP)/slice
 TOP_VIEW_FILES := $(TOP_VIEWS)/tre_slice.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/tre_slice_$(corner).lib)
 TOP_COMMON := $(FLOW_COMMON) flow/top/settings.tcl flow/top/open.tcl $(TOP_SDC) $(TOP_VIEW_FILES)
@@ -119,7 +119,7 @@ SLICE_GDS ?= $(SLICE)/final.gds
 .PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-flat
 
 # clock tree with the slices and SRAMs joined by hand, then repair
-$(TOP)/cts.key: $(TOP)/place.odb flow/top/cts.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/cts.key: $(TOP)/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/cts.odb: $(TOP)/cts.key
@@ -130,7 +130,7 @@ $(TOP)/cts.odb: $(TOP)/cts.key
 top-cts: $(TOP)/cts.odb
 
 # global route, the channels' track use, and repair on its parasitics
-$(TOP)/grt.key: $(TOP)/cts.odb flow/top/grt.tcl flow/top/congestion.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/grt.key: $(TOP)/cts.odb flow/top/grt.tcl flow/top/congestion.tcl flow/top/clock_tree.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/grt.odb: $(TOP)/grt.key
@@ -184,11 +184,9 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(SLICE_GDS) flow/top/gds.
 		-rd tech_file=$(TOP)/klayout.lyt -rd cell_gds="$(TOP_CELL_GDS)" -rd slice_name=tre_slice \
 		-rd slice_gds=$(SLICE_GDS) -rd allow_empty='fake.*' -rd out_file=$@,$(TOP)/gds.log)
 
-# layout picture of the routed top, without the power grid
-$(TOP)/final.png: $(TOP)/final.odb flow/top/picture.tcl flow/top/picture.py
-	$(call run_logged,STAGE=final BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/picture.tcl,$(TOP)/picture_final_def.log)
-	$(call run_logged,klayout -zz -r flow/top/picture.py -rd layout=$(TOP)/final_picture.def -rd lefs="$(TOP_PICTURE_LEFS)" -rd png=$@,$(TOP)/picture_final.log)
-	@rm -f $(TOP)/final_picture.def
+# layout picture of the routed top from its GDS, signal metal only
+$(TOP)/final.png: $(TOP)/final.gds flow/top/picture_routed.py
+	$(call run_logged,klayout -zz -r flow/top/picture_routed.py -rd layout=$< -rd png=$@,$(TOP)/picture_final.log)
 
 top-gds: $(TOP)/final.gds $(TOP)/final.png
 

@@ -8,6 +8,7 @@ foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells $pattern]
 }
 set block [ord::get_db_block]
+source flow/top/clock_tree.tcl
 
 # repair_design passes over scan_en while case analysis holds it, which left
 # one buffer driving every scan flop. Its tree is built here with the case
@@ -37,18 +38,6 @@ foreach iterm [concat $slice_pins $sram_pins] {
 }
 puts "cts: [llength $slice_pins] slice and [llength $sram_pins] SRAM clock pins held off the tree"
 
-proc add_clock_buffer {master name input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
 # repeaters evenly along a wire longer than the span, returning the net
 # that reaches the far end
 proc repeat_wire {input name x0 y0 x1 y1} {
@@ -60,11 +49,6 @@ proc repeat_wire {input name x0 y0 x1 y1} {
       [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
   }
   return $input
-}
-
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  list [microns [$box xCenter]] [microns [$box yCenter]]
 }
 
 # trunk from the port to the root beside the notch's inner corner
@@ -145,77 +129,12 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# the tree builder leaves some nets of dense corners with twenty leaf
-# buffers spread over 60 um, whose far edges are too slow, so such a net
-# near the leaves is split between its driver and a copy of it, each driving
-# the sinks on its own side. Both stay on the same level of the tree.
-# sinks that are registers or buffers driving registers, the two lowest
-# levels of the tree
-proc near_leaves {sinks} {
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} continue
-    if {![string match BUF* $master]} {
-      return 0
-    }
-    set below [[$inst findITerm Y] getNet]
-    if {$below eq "NULL"} {
-      return 0
-    }
-    set registers [lmap load [$below getITerms] {expr {[string match SDF* [[[$load getInst] getMaster] getName]] ? 1 : [continue]}}]
-    if {![llength $registers]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set split_count 0
-proc split_slow_nets {} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} continue
-    set driver [$output getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] < $::clock_split_sinks || ![near_leaves $sinks]} continue
-    set worst 0.0
-    foreach iterm $sinks {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst <= $::clock_slew_target} continue
-
-    set box [$net getTermBBox]
-    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-    set ordered [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
-    set far [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $entry 0}]
-    lassign [$driver getLocation] x y
-    incr ::split_count
-    set copy [add_clock_buffer [[$driver getMaster] getName] clkbuf_split_$::split_count [[$driver findITerm A] getNet] \
-      [microns $x] [microns $y]]
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $copy
-    }
-    incr split
-  }
-  return $split
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-# long wires of the upper levels get repeaters, to the same end
+# long wires of the upper levels get repeaters, and slow nets near the
+# leaves are split
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set split [split_slow_nets]
+  set split [split_slow_nets $clock_slew_target $clock_split_sinks 1]
   puts "cts: pass $pass split $split clock nets with an edge over $clock_slew_target ps"
   if {!$split} break
   estimate_parasitics -placement
@@ -280,10 +199,14 @@ proc delay_branch {entry name measure} {
 }
 
 # slice registers of one pair against the top's mean at the first corner,
-# and the top's registers against the latest pair
+# and the top's registers against the latest pair. The top's clock arrivals
+# are scaled to what extraction will give, while the slice's insertion is
+# already an extracted figure.
 proc pair_error {index} {
-  set offsets [dict get [slice_offsets] [lindex $::loaded_corners 0]]
-  mean [lmap pin [dict get $::pair_pins $index] {dict get $offsets $pin}]
+  set corner [lindex $::loaded_corners 0]
+  set offsets [dict get [slice_offsets] $corner]
+  set insertion [dict get [slice_insertion] $corner]
+  mean [lmap pin [dict get $::pair_pins $index] {expr {$::clock_estimate_ratio * ([dict get $offsets $pin] - $insertion) + $insertion}}]
 }
 
 proc top_error {} {
@@ -360,6 +283,29 @@ set top_entry [delay_branch $top_entry "top registers against the latest slices"
 foreach index [dict keys $pair_pins] {
   delay_branch [lindex $slice_entries $index] "registers of [join [dict get $pair_pins $index] { and }]" [list pair_error $index]
 }
+
+# a delay buffer is a step of about 25 ps, so the buffer beside each pair
+# then takes the size that brings the pair nearest the mean, among those
+# that keep the slice pins' edges within the target
+proc slowest_edge {pins} {
+  tcl::mathfunc::max {*}[lmap name $pins {get_property [sta::find_pin $name] slew_max}]
+}
+foreach index [dict keys $pair_pins] {
+  set buffer [$block findInst clkbuf_slices_${index}_pair]
+  set pins [dict get $pair_pins $index]
+  set best [list [[$buffer getMaster] getName] [pair_error $index]]
+  foreach master $clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [pair_error $index]
+    if {abs($error) < abs([lindex $best 1]) && [slowest_edge $pins] <= $clock_slew_target} {
+      set best [list $master $error]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  puts [format "cts: %s as %s, registers of %s %+.1f ps" [$buffer getName] [lindex $best 0] [join $pins { and }] [lindex $best 1]]
+}
+estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
@@ -502,7 +448,7 @@ estimate_parasitics -placement
 
 # the moves loaded some leaves further
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set split [split_slow_nets]
+  set split [split_slow_nets $clock_slew_target $clock_split_sinks 1]
   puts "cts: pass $pass split $split clock nets with an edge over $clock_slew_target ps"
   if {!$split} break
   estimate_parasitics -placement

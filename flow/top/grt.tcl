@@ -26,16 +26,31 @@ close $handle
 source flow/top/congestion.tcl
 report_channels $build_dir/grt_channels.txt
 
-# slew and capacitance on routed estimates
+# clock nets came out up to twice as slow once routed as the tree's own
+# estimates, so those still over the target on the routed estimates are
+# split again, whatever their level
+source flow/top/clock_tree.tcl
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set split [split_slow_nets $route_clock_slew_target $route_clock_split_sinks 0]
+  puts "grt: pass $pass split $split clock nets with an edge over $route_clock_slew_target ps"
+  detailed_placement
+  global_route -end_incremental
+  if {!$split} break
+}
+
+# slew and capacitance on routed estimates, with a margin because long
+# scan wires came out slower once extracted
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -46,8 +46,12 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 0.8 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 0.8 pitch 21.6 offset 4.0}
+
+# the slices draw most of the current through few M8 straps each, which
+# dropped 14.4 mV at 21.6 um pitch. M8 and M9 carry no signals, so they are
+# denser instead of M7.
+set m8_strap {width 1.6 spacing 0.8 pitch 7.2 offset 4.0}
+set m9_strap {width 1.6 spacing 0.8 pitch 10.8 offset 4.0}
 
 # the deck wants wider via spacing than pdngen's default arrays
 set cut_pitch(M6_M7) {0.078 0.078}
@@ -108,10 +112,14 @@ set slice_pair_offset 6.0
 set clock_macro_buffer BUFx12_ASAP7_75t_L
 set sram_clock_levels 2
 
-# delay that lines the slices' registers up with the top's own, one buffer a step
+# delay that lines the slices' registers up with the top's own, one buffer a
+# step. The top's clock arrivals came out 9% earlier once extracted than
+# estimated with M5 wires (515 against 565 ps at SS), and the slices' pins
+# 7% earlier, so the estimates are scaled before the comparison.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_steps 40
 set clock_delay_tolerance 8.0
+set clock_estimate_ratio 0.91
 
 # port registers within this of the mean stay on their leaf, others may
 # move to a leaf within the radius
@@ -127,10 +135,24 @@ set hold_margin 10
 set clock_route_layers {M4 M7}
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin 10
+set route_slew_margin 20
+set route_cap_margin 20
+
+# clock nets still over the target on the global route's estimates are split
+set route_clock_slew_target 50.0
+set route_clock_split_sinks 3
+
+# short paths come out faster once extracted than global routing estimates
+# them, so hold is repaired here with a wider margin
+set route_hold_margin 15
 
 # cut lines across the strip and the band for their track use
 set channel_cut_step 10.0
 
-# fill, without decap cells, whose metal could break spacing to the routed wires
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill in each threshold, since a gap takes the implant of its neighbours,
+# and no decap cells, whose metal could break spacing to the routed wires
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 set extraction_rules $platform_dir/rcx_patterns.rules
