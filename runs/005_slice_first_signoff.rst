@@ -54,5 +54,8 @@ check and the scan shift simulation were not rerun on the routed netlist.
 
 A second whole run on the database rebuilt from the committed scripts gave the
 same figures and failed only ``record``, which it then wrote to
-``runs/signoff.csv`` with ``--record``; the pending row for it is removed. A
-further whole run to show the verdict with the row in place has not been made.
+``runs/signoff.csv`` with ``--record``; the pending row for it is removed.
+
+A third whole run on the same database, with the row in place, ended
+``SIGNOFF PASS tre_slice: 28 passed``, with frozen, antenna, rebuilt, levels,
+goals and faults not applicable (runs/excerpts/tre_slice_signoff.txt).

@@ -90,3 +90,23 @@ hold figures are before any hold repair.
      - 0 at global route
      - 0 (stock markers only)
      - 49.3% after routing
+   * - Slice, whole sign-off (005)
+     - d4d7958
+     - ``tre_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +62.3
+     - 0
+     - +10.7 (FF)
+     - 0 at global route
+     - 0 (stock markers only)
+     - 49.3% after routing
+   * - Top, first routed (006)
+     - 635a924 (forerunner scripts)
+     - ``tre_top``
+     - routed, GDS, whole sign-off
+     - +15.0
+     - 0
+     - +0.8 (FF)
+     - 0 at global route
+     - 0 (stock markers only)
+     - L in 362.88 x 336.96 um
