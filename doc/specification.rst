@@ -643,15 +643,18 @@ every bus to S2 and S3 runs in the strip. Channels between slices are 12 um.
    * - slice
      - 80 x 137.7 um
    * - channel between slices
-     - 12 um
-   * - band below S0 and S1, strip above S2 and S3
-     - 24 um each (estimate)
-   * - quarter
-     - about 180 x 170 um (estimate)
+     - 11.97 um
+   * - band below S0 and S1
+     - 25.92 um (y = 168.48 to 194.40 um)
+   * - strip above S2 and S3
+     - 26.46 um (y = 142.02 to 168.48 um)
    * - L bounding box
-     - about 360 x 340 um (estimate)
+     - 362.88 x 336.96 um
+   * - notch
+     - 181.44 x 168.48 um, from (181.44, 168.48) to the northeast corner
 
-The outlines are fixed at RTL freeze. In the elbow the data flows east. The
+These outlines were fixed at RTL freeze and are not changed by later work.
+In the elbow the data flows east. The
 decoder lies at the west edge. The two map SRAMs stand as a mirrored pair with
 their pin edges facing each other and the walker between them, and the target
 field of the record is placed on the read pins nearest the address pins. The
@@ -728,8 +731,9 @@ Power structure
      - M6
    * - top
      - M1, M2
-     - M5 and M6 in the top's own area, M7 everywhere (joining the slice M6
-       pins), M8 and M9 mesh
+     - M5 and M6 in the top's own area, M7 everywhere (0.544 um at 10.8 um
+       pitch, joining the slice M6 pins), M8 (1.6 um at 7.2 um pitch) and
+       M9 (1.6 um at 10.8 um pitch)
      - M9
 
 No top metal enters the notch. Static IR drop is at most 3.0% per rail for
@@ -928,6 +932,16 @@ clock edge through a clock gate whose test enable is held at 1, so the flow's
 shift report leaves the slice's 3,138 gated endpoints untimed. The sign-off
 timing check times them.
 
+Freeze
+------
+
+The RTL of both levels is frozen as it stood at commit 66f796d, its last
+change before the first routed runs of the slice and the top. From then on an
+RTL change needs a reason from a report, a review finding or a failing test,
+and its run record gives that reason. The outlines are frozen with it: the
+slice is 80 x 137.7 um, and the top an L in a 362.88 x 336.96 um bounding box
+whose 181.44 x 168.48 um notch starts at (181.44, 168.48).
+
 ECO provision
 -------------
 
@@ -935,7 +949,7 @@ ECO A changes the EX stage of every bank and the slice status register. ECO B
 changes the stall rule at the top. Each is a script on the routed database,
 with placement and the clock tree frozen and at most 1.5% of the level's
 instances added or moved. That is 354 of the placed slice's 23,636
-instances, and about 700 in the top until the top is placed.
+instances, and 729 of the placed top's 48,640.
 
 Spare cells are placed after global placement. Each bank pipeline has 4
 ``NAND2``, 4 ``NOR2``, 4 ``INV``, 2 ``AO22``, 2 ``OA21`` and 2 ``XOR2`` (all
