@@ -68,7 +68,11 @@ proc split_slow_nets {target least near_only} {
     set ordered [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
     set far [lmap entry [lrange $ordered [expr {[llength $ordered] / 2}] end] {lindex $entry 0}]
     lassign [$driver getLocation] x y
+    # a later stage starts counting again, so names taken earlier are skipped
     incr ::split_count
+    while {[$block findInst clkbuf_split_$::split_count] ne "NULL"} {
+      incr ::split_count
+    }
     set copy [add_clock_buffer [[$driver getMaster] getName] clkbuf_split_$::split_count [[$driver findITerm A] getNet] \
       [microns $x] [microns $y]]
     foreach iterm $far {
