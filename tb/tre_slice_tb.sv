@@ -885,6 +885,47 @@ module tre_slice_tb;
       end
       note("consecutive drains of one bank against near-full shares");
 
+      // Near-full shares with a count of 1, so that the cycle field and not the count field closes an entry
+      // after eight updates. In each round nine updates of one word arrive while drains hold the bank, so the
+      // first entry takes eight and the ninth allocates the next. A lone update of another word then moves the
+      // allocation one entry further, and four rounds bring the guard to every entry of the buffer.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int word;
+        word = random_below(WORDS);
+        write_register(REG_MERGES, 16'(random32()));
+        for (int round = 0; round < 4; round++) begin
+          for (int step = 0; step < 40; step++) begin
+            next_slot();
+            if (step < 9) put_update(bank, word, random_share(1), 1);
+            void'(put_drain(bank, (word + 1 + random_below(WORDS - 1)) % WORDS, DRAIN_LOOSE));
+          end
+          idle(12);
+          next_slot();
+          put_random_update(bank, (word + 1 + random_below(WORDS - 1)) % WORDS, 0);
+          quiesce();
+        end
+        read_expect(REG_MERGES, 4 * 7);
+        read_expect(REG_UPDATES, 32'(updates_since_clear));
+        drain_touched();
+      end
+      note("merge guard on the cycle field in every entry");
+
+      // one update of word 0, which is also what an idle bank input carries, waits behind drains of its bank
+      // with nothing else arriving there, and has nothing to merge with
+      for (int bank = 0; bank < BANKS; bank++) begin
+        write_register(REG_MERGES, 16'(random32()));
+        next_slot();
+        put_random_update(bank, 0, 1);
+        for (int step = 0; step < 12; step++) begin
+          next_slot();
+          void'(put_drain(bank, 1 + random_below(WORDS - 1), DRAIN_LOOSE));
+        end
+        quiesce();
+        read_expect(REG_MERGES, 0);
+        drain_touched();
+      end
+      note("a lone update of word 0 held by drains merges with nothing");
+
       // drains against register reads, never in one slot
       read_value(REG_MERGES, merges);
       for (int step = 0; step < 120; step++) begin

@@ -39,6 +39,8 @@ module tre_tb;
   localparam int QUEUE_BLOCKS = 4;
   localparam int REGION_STREAM = 'h740;
   localparam int STREAM_BLOCKS = (BANKS + 3) / 4;
+  localparam int REGION_SLOW = 'h800;
+  localparam int SLOW_FALLS = 28;
 
   // hot buckets of the same-bucket run
   localparam int HOT_BUCKET = 1 * SLICE_BUCKETS + 5 * BANKS + 3;
@@ -940,6 +942,14 @@ module tre_tb;
                      bucket_of(s, random_below(WORDS - 1), 4 * i < BANKS - 4 ? 4 * i : BANKS - 4), 0);
       end
       add_region(REGION_STREAM, SLICES * STREAM_BLOCKS);
+    endfunction
+
+    // fall-through blocks ahead of one jump block, so the walker takes one event every SLOW_FALLS + 1 cycles
+    function void build_slow_region();
+      for (int j = 0; j < SLOW_FALLS; j++)
+        add_record(REGION_SLOW + j, KIND_FALL, 1, random_below(16), random_below(BUCKETS), 0);
+      add_record(REGION_SLOW + SLOW_FALLS, KIND_JUMP, 1, random_below(16), random_below(BUCKETS), REGION_SLOW);
+      add_region(REGION_SLOW, SLOW_FALLS + 1);
     endfunction
 
     // APB master: inputs change at the falling pclk edge, outputs are sampled just before the rising one
@@ -2103,6 +2113,62 @@ module tre_tb;
       settle();
     endtask
 
+    // whole words with every byte valid, so that each packet lands in a known slot
+    function void push_words(logic [7:0] bytes [$]);
+      logic [63:0] data;
+      while (bytes.size() % 8 != 0) bytes.push_back(8'h80);
+      for (int w = 0; w < bytes.size() / 8; w++) begin
+        for (int i = 0; i < 8; i++) data[8*i +: 8] = bytes[8*w + i];
+        trace_queue.push_back('{data: data, bytes: 8'hFF, valid: 1});
+      end
+    endfunction
+
+    // A sync into the slow region and 16 marked atoms fill the value queue long before the walker takes a
+    // value. Then a 17th marked atom finds no value room, or plain atoms run out the event room in words that
+    // start with an atom pending and no value room. The walk count gives the events accepted.
+    task slow_walker_overflow(bit value_full);
+      logic [7:0] bytes [$];
+      logic [31:0] blocks;
+      string label;
+      int value;
+      int walked;
+      int accepted;
+      label = value_full ? "marked atom with the value queue full" : "event queue full behind a full value queue";
+      reg_write(ADDR_BLOCKS, 0);
+      model.block_count = 0;
+      defer_model = 1;
+      bytes = '{8'hC0, 8'(REGION_SLOW & 'h7F), 8'(REGION_SLOW >> 7)};
+      for (int n = 0; n < (value_full ? 17 : 16); n++) begin
+        value = random_cycles();
+        bytes.push_back(8'h90 | 8'(random_below(2)));
+        bytes.push_back(8'hA0);
+        for (int i = 0; i < 3; i++) bytes.push_back({1'b0, 7'(value >> (7 * i))});
+      end
+      if (!value_full) begin
+        while (bytes.size() % 8 != 0) bytes.push_back(8'h80);
+        for (int i = 0; i < 40; i++) bytes.push_back(8'h90);
+      end
+      push_words(bytes);
+      settle();
+      wait_cycles(40 * (SLOW_FALLS + 1));
+      reg_read(ADDR_BLOCKS, blocks);
+      walked = int'(blocks) - SLOW_FALLS;
+      accepted = walked / (SLOW_FALLS + 1) + 1;
+      note($sformatf("%s: %0d blocks walked, %0d events accepted", label, blocks, accepted));
+      if (walked < 0 || walked % (SLOW_FALLS + 1) != 0)
+        fail($sformatf("%s: %0d blocks walked, not a whole number of passes through the slow region", label, blocks));
+      else if (value_full && accepted != 17)
+        fail($sformatf("%s: %0d events accepted, expected the sync and 16 marked atoms", label, accepted));
+      else if (!value_full && (accepted < 32 || accepted > 33))
+        fail($sformatf("%s: %0d events accepted by a 32-entry event queue", label, accepted));
+      model.arm_overflow(accepted);
+      feed_deferred();
+      defer_model = 0;
+      if (!model.event_overflow) fail({"stimulus: the model saw no overflow for the ", label});
+      recover(REGION_CHAIN);
+      expect_flags(label, model.interval_limit ? 5'b00101 : 5'b00001);
+    endtask
+
     task expect_flags(string label, logic [4:0] flags);
       if (model.status_flags() != flags)
         fail($sformatf("stimulus: %s leaves the model with status %b, expected %b", label, model.status_flags(),
@@ -2119,6 +2185,7 @@ module tre_tb;
       boot();
       build_chain_region();
       build_mixed_region();
+      build_slow_region();
       load_map();
       gen_targets = '{REGION_CHAIN};
       gen_taken_percent = 10;
@@ -2160,6 +2227,8 @@ module tre_tb;
       if (!model.event_overflow) fail("stimulus: the model saw no overflow");
       recover(REGION_CHAIN);
       expect_flags("overflow and recovery", model.interval_limit ? 5'b00101 : 5'b00001);
+      slow_walker_overflow(1);
+      slow_walker_overflow(0);
 
       // walk errors: an atom at an indirect block, then a target at a conditional block
       mixed_targets();
@@ -2201,6 +2270,13 @@ module tre_tb;
       put_pad();
       recover(REGION_MIXED);
       expect_flags("cycle count cut short", 5'b00010);
+
+      // a cycle count with no event to close, cut short in its own word, owes the value queue nothing
+      gen_finish();
+      pack_stream(0, 100);
+      push_words('{8'hA0, 8'h05, 8'h80});
+      recover(REGION_MIXED);
+      expect_flags("cycle count without an event cut short", 5'b00010);
 
       for (int n = 0; n < 20 && kind_at(gen_position) != KIND_INDIRECT; n++) gen_step();
       if (kind_at(gen_position) != KIND_INDIRECT) gen_sync(REGION_MIXED + 3, 0);
