@@ -41,7 +41,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # slew and capacitance on routed estimates, with a margin because long
-# scan wires came out slower once extracted
+# scan wires came out slower once extracted. The split buffers leave the
+# estimator's state inconsistent for repair_design (EST-0104) until the
+# parasitics are estimated afresh from placement first.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
