@@ -191,4 +191,6 @@ clean-slice:
 	rm -rf $(SLICE)
 
 -include flow/top.mk
+-include flow/handoff.mk
 -include flow/ci.mk
+-include flow/signoff.mk

@@ -20,18 +20,18 @@ Deliverables
      - ``tre_top`` with its slices
      - one per revision
    * - abstract LEF
-     - ``tre_slice``
-     - signal pins on the south edge in the slice's own orientation, on M5,
-       power pins on M6
+     - ``tre_top``, ``tre_slice``
+     - slice signal pins on the south edge in the slice's own orientation, on
+       M5, power pins on M6. Top power pins on M9
    * - Liberty
      - ``tre_top``, ``tre_slice``
-     - one per corner (slow and fast) and revision
+     - one per corner (SS, TT and FF) and revision
    * - netlists
      - ``tre_top``, ``tre_slice``
      - routed netlist of each revision
    * - SPEF
      - ``tre_top``, ``tre_slice``
-     - one per extraction corner and revision
+     - one per revision, for every corner
    * - SDC
      - ``tre_top``, ``tre_slice``
      - one per mode (``func``, ``shift``)
@@ -46,8 +46,8 @@ Outline and pins
 ----------------
 
 The outline is an L whose northeast quarter is notched. The bounding box is
-about 360 x 340 um and the notch about 180 x 170 um. These are estimates from
-the slice outline of 80 x 137.7 um, and the outline is fixed at RTL freeze.
+362.88 x 336.96 um and the notch 181.44 x 168.48 um, from (181.44, 168.48) to
+the northeast corner. The outline was fixed at RTL freeze.
 The notch is reserved for the capture-buffer DDR controller. The block places
 no pins on the notch edges and no metal of any layer inside the notch.
 
@@ -182,6 +182,88 @@ The block relies on the probe firmware and host software for the following:
   that.
 * The block map is written and read only while ``CTRL.ENABLE`` is 0. A map
   data access while it is 1 ends with ``apb_slverr`` and has no effect.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff`` from
+the final databases, and first rebuilds any level whose layout is out of date.
+The file ``MANIFEST`` in the same folder holds the SHA-256 sum of every view
+and is checked with ``sha256sum -c MANIFEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Origin
+     - Notes
+   * - ``tre_top.lef``
+     - ``write_abstract_lef`` on the routed top
+     - obstructions on every layer over the L outline, notch left free
+   * - ``tre_top_SS.lib``, ``tre_top_TT.lib``, ``tre_top_FF.lib``
+     - ``write_timing_model`` on the routed top, one session per corner
+     - written in ``func``
+   * - ``tre_slice.lef``, ``tre_slice_SS.lib``, ``tre_slice_TT.lib``,
+       ``tre_slice_FF.lib``
+     - the same commands on the routed slice
+     - the views with which the top is built and timed
+   * - ``tre_top.v``, ``tre_slice.v``
+     - ``write_verilog`` after fill
+     - no filler or tap cells, no supply connections
+   * - ``tre_top.spef``, ``tre_slice.spef``
+     - OpenRCX with the kit's extraction rules
+     - one file for all three corners
+   * - ``tre_top_func.sdc``, ``tre_top_shift.sdc``, ``tre_slice_func.sdc``,
+       ``tre_slice_shift.sdc``
+     - the flow's SDC of each level, with the mode set at its head
+     - one file per level and mode
+   * - ``tre_top.gds``
+     - the routed top with the slice layout merged in
+     - SRAM cells empty
+
+Each Liberty file holds one cell, whose arcs OpenSTA derives from the routed
+netlist, its extracted parasitics and, for the top, the slice models. Each
+corner is written in a session that loads that corner alone, because with
+several corners loaded the fast model takes the slow clock-to-output delays.
+Inputs carry setup and hold constraints against ``clk`` or ``pclk``, outputs
+carry clock-to-output delays over their load, and each clock carries the
+block's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The constraints are read without the inputs'
+driving cells, which the model would otherwise count into every arc.
+
+The models carry no on-chip variation derate, since the chip applies its own
+to them as to any other cell. The top's models keep the SRAM derate and the
+slice's models carry none, which leaves them exact because every slice output
+is registered and no slice arc passes through an SRAM. Any top arc that
+passes through an SRAM is an estimate.
+The models are written in ``func``, where ``scan_en`` is held at 0. Neither
+model has an arc on ``scan_en``, whose timing in ``shift`` rests on the
+block's own sign-off with the ``shift`` SDC. The unread slice inputs
+``reg_wdata[15:1]`` have no arc either.
+
+The port budgets count from the mean clock arrival at the block's registers,
+whereas the models count from the clock port. Their hold constraints and
+clock-to-output delays therefore contain the insertion delay, and their setup
+constraints are negative. The chip's clock tree is expected to balance the
+block as a sink with the insertion delay of its model.
+
+Both SDCs take their mode from ``SIGNOFF_MODE`` and propagate the clocks once
+``::clock_tree_built`` is set. Each hand-off SDC sets both at its head and is
+read as it is. Both source the sign-off tool's clock-arrival helper
+(``/opt/signoff/sdc.tcl``), which refers each port budget to the register
+nearest the mean clock arrival and runs only in OpenSTA or OpenROAD. For
+another timer, OpenROAD's ``write_sdc`` writes the constraints out resolved
+once the SDC has been read on the final database, with each reference
+register named.
+
+The abstract is written with each layer's obstruction widened to the layer's
+extent, and the notch is then cut out of every obstruction to leave it to the
+chip. ``SIZE`` gives the bounding box, because ASAP7's technology LEF defines
+no overlap layer to describe the L outline. Neither abstract carries antenna
+data. One extraction rule set serves every corner, and each SPEF is read at
+all three. For flat timing, the slice SPEF is read once for each instance
+(``u_slice0`` to ``u_slice3``) with ``read_spef -path``. The SRAM cells in
+the GDS are empty because the kit's SRAMs have no layout.
 
 Measured figures
 ----------------

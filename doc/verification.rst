@@ -93,11 +93,14 @@ to the four-state reset simulation below.
      - DR-5
    * - ``+test=overflow``
      - A marked sync right after reset. An event-queue overflow by 80 atoms
-       at eight a cycle, with a cycle count decoded in discard. Walk errors
-       (an atom at an indirect block, a target at a conditional block).
-       Protocol errors (an unknown header, a stray payload byte, and a cycle
-       count, target, timestamp and sync each cut short). Each case ends with
-       recovery at a sync.
+       at eight a cycle, with a cycle count decoded in discard. Behind a
+       walker slowed by fall-through blocks, a marked atom that finds the
+       value queue full, and plain atoms that fill the event queue while the
+       value queue is full. Walk errors (an atom at an indirect block, a
+       target at a conditional block). Protocol errors (an unknown header, a
+       stray payload byte, a cycle count, target, timestamp and sync each cut
+       short, and a cycle count with no event to close cut short in its own
+       word). Each case ends with recovery at a sync.
      - DR-13, R2-1, R2-4
    * - ``+test=intervals`` (seeds 7 and 12)
      - Intervals of 32 and 33 blocks. Cycle counts with no branch between,
@@ -128,8 +131,11 @@ each slice's update count and the timestamp records with their cycle sums.
 The bench compares totals once the traffic has settled, never cycle by cycle.
 Where the Interface chapter leaves an outcome to timing, the bench reads the
 outcome from the design and sets the model to it. The one such case is the
-event at which the event queue overflows in ``+test=overflow``, which must lie
-between the 32nd and the 48th event.
+event at which an overflow occurs in ``+test=overflow``. The bench counts the
+events accepted before it from ``BLOCK_COUNT``. They must number 32 to 48 for
+atoms at eight a cycle, exactly 17 (a sync and 16 marked atoms) when a marked
+atom finds the value queue full, and 32 or 33 when plain atoms fill the event
+queue behind a full value queue.
 
 Slice bench
 -----------
@@ -142,6 +148,10 @@ written as a further bench of that configuration.
 Coverage and mutants
 --------------------
 
+The slice's figures count its own bench (``+test=reset``,
+``+test=same_bucket``, ``+test=drains`` and ``+test=overflow``) together with
+the top-level ``+test=workload`` run, in which each slice is tested in place.
+
 .. list-table::
    :header-rows: 1
 
@@ -153,16 +163,20 @@ Coverage and mutants
    * - ``tre_top``
      - 100%
      - 99.8%
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
    * - ``tre_slice``
-     - not recorded yet
-     - not recorded yet
-     - 25 of 30
-     - 18 of 20
+     - 100%
+     - 100%
+     - 29 of 30
+     - 19 of 20
 
-The slice is below the sign-off bar of 26 of 30, so its mutant check fails.
-The survivors are listed below.
+One further mutant of the top was proved equivalent and replaced in the draw.
+The merge guard of the combining buffer never acts in traffic that the top can
+send, but the slice's ``+test=drains`` makes it act in every entry of every
+bank, because the slice ports allow a drain of one bank in every cycle.
+
+No test at the level's ports can catch the survivors below.
 
 .. list-table::
    :header-rows: 1
@@ -170,40 +184,34 @@ The survivors are listed below.
    * - Mutant
      - Level
      - Reason it survives
-   * - bit 20 of the merge operand stuck at 0
-     - slice
-     - unreachable, because the operand's bit 20 counts only when an entry
-       that already holds two updates takes a third, and no entry holds more
-       than two updates in traffic the top can send
-   * - merge guard input stuck at 0
-     - slice
-     - the guard never acts in traffic the top can send (Specification,
-       section "Combining fields")
    * - slice ``STATUS`` write strobe stuck at 0
-     - slice, top
-     - unreachable while credits work, because the queue never overflows, so
-       clearing bit 0 has nothing to clear
-   * - bit 0 of the slice register write data stuck at 0
-     - slice, top
-     - as above
-   * - write clock of one bank SRAM inverted
-     - slice
-     - hidden by forwarding
-   * - sweep timer starting at 64 (control)
-     - slice
-     - each bank gives its own clears priority over updates, so credits
-       returned 64 cycles early only hold updates back until the clears
-       end, and the results stay exact. Core-ready rises early, which the
-       bench's APB polling does not resolve.
-   * - queue written while a group is blocked (control)
-     - slice
-     - unreachable while credits work
-   * - decoder value-lane select stuck at 1
      - top
-     - not explained yet
+     - The strobe only clears the queue-overflow flag, which is never set at
+       the top, because groups leave the spreader only against credits and
+       the slice queue never overflows. The slice's ``+test=overflow``
+       catches the same fault.
+   * - bit 0 of the slice register write data stuck at 0, in the top's drain
+       controller
+     - top
+     - As above. The slice reads only bit 0 of the write data, as the
+       overflow clear.
    * - bank clock gate enable stuck at 1 (control)
      - top
-     - a gate held open changes power, not function
+     - With the gate held open, an idle bank only reloads pipeline registers
+       that are read under a valid bit (RD word and shares, forward selects,
+       EX result, WB copy), and those bits and the SRAM enables stay low.
+       Power and the idle SRAM address pins change, and no port does.
+   * - write clock of one bank SRAM inverted
+     - slice
+     - Each write lands half a cycle early, at the falling edge, with the same
+       pins. Only a read of the same word at the edge of the original write
+       could see the difference. The macro returns unknown data for that read
+       in both cases, and the bank replaces it by the WB forward.
+   * - bit 6 of the sweep timer's next value inverted (control)
+     - slice
+     - Equivalent. The timer then holds n at odd counts and n xor 64 at even
+       ones, and the sweep ends at the compare with 129, an odd count, so at
+       the same edge as without the fault.
 
 Model checks
 ------------
@@ -225,34 +233,70 @@ because the kit's ICG model lets an unknown clock act as an edge in RTL flops
 and would hide a missing reset term. A clock-gate enable without its reset
 term, in the walker or in a bank, makes the check fail.
 
+The netlist of the top is simulated with the slice's final netlist in each
+of the four places, and every clock gate of both levels is probed. A top
+netlist in which ``u_rec_out.rec_valid_reg`` takes an unknown D input makes
+the check fail on ``rec_valid``.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Input
-     - Result (commit 9561c72)
+     - Result
    * - ``tre_top``
      - RTL
-     - pass
+     - pass (commit 9561c72)
    * - ``tre_slice``
      - RTL
-     - pass
+     - pass (commit 9561c72)
    * - ``tre_slice``
      - placed netlist
+     - pass (commit 9561c72)
+   * - ``tre_slice``
+     - final netlist, 6 clock gates
      - pass
    * - ``tre_top``
-     - netlist
-     - not run yet
+     - final netlist with the slice's, 25 clock gates
+     - pass
 
 Scan shift simulation
 ---------------------
 
-``scripts/scan_shift.sh`` writes the netlist of a placed database, checks the
-flow's chain list against it, and shifts patterns through every chain with
-``scan_en`` at 1, expecting the inversion at each flop. In the placed slice
-the 8 chains hold 506 or 507 flops, and none of 133,650 flop samples is wrong.
-A chain list with moved flops and a netlist with swapped scan connections
-make it fail. The top has not been run yet.
+``scripts/scan_shift.sh`` checks the flow's chain list against a netlist
+(given, or written from a placed database) and shifts patterns through every
+chain with ``scan_en`` at 1, expecting the inversion at each flop. Every flop
+is sampled in each of the last 33 cycles, and each ``scan_out`` must stay
+unknown until exactly its chain's length in cycles.
+
+At the top, chains 0 to 15 run through the slices, which the top's own chain
+list does not hold. With ``-b`` and the slice's chain list,
+``scripts/scan_compose.py`` follows each such ``scan_in`` of the top through
+buffers to a slice's ``scan_in`` pin, appends that slice chain's flops, and
+continues from the slice's ``scan_out`` until it reaches the top's
+``scan_out`` of the same index. It fails on a fork, an inverter, a slice
+chain used twice or left out, or a chain that ends at another port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flop samples
+     - Result
+   * - ``tre_slice``, final netlist
+     - 8 of 506 or 507 flops
+     - 133,650, none wrong
+     - pass
+   * - ``tre_top``, final netlist with the slice's
+     - 16 through two slices each (1,012 or 1,014 flops), 4 of the top's own
+       (92 to 2,545 flops)
+     - 789,525, none wrong
+     - pass
+
+A slice chain list with moved flops, a slice netlist with swapped scan
+connections, a slice chain list with two flops of chain 3 swapped (run with
+the top) and a top chain list without chain 19 make it fail.
 
 Floorplan check
 ---------------
@@ -265,10 +309,151 @@ shapes above M6, the supply pins, and that every flop is on a balanced,
 unbroken chain. It fails on any miss. The placed slice has no miss, at 46.08%
 starting utilization. A misplaced bank SRAM makes it fail.
 
+Own checks
+----------
+
+The sign-off command leaves some targets of the requirements to the project.
+``make signoff`` rebuilds both levels to GDS (``slice-gds``, ``top-gds``),
+runs ``signoff run`` whole on the slice and then on the top, whose levels
+check reads the slice's run, and then runs the project's own checks below on
+the final databases. A step runs even after another has failed, unless it
+needs a build that failed, and ``make signoff`` fails if any step failed.
+``make own-checks`` runs the own checks alone. They write under
+``build/owncheck/``, and each fails on a missing tool, file or report section
+and on a line it can't read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 18 32
+
+   * - Check
+     - Limit
+     - Target
+     - Seen to fail on
+   * - Flat timing
+     - setup and hold slack at least 0 in ``func`` and ``shift`` at the slow,
+       typical and fast corners, no warning while reading, parasitics on every
+       loaded net, no unclocked register and no unconstrained endpoint
+     - ``own-flat-MODE-CORNER``
+     - a top netlist with the ``clk`` pin of ``u_slice2`` unconnected
+   * - Scan shift
+     - no wrong flop sample on any chain of either level
+     - ``own-scan-slice``, ``own-scan-top``
+     - the inputs given under Scan shift simulation
+   * - Four-state reset
+     - no control output or clock-gate enable unknown after reset
+     - ``own-xcheck-slice``, ``own-xcheck-top``
+     - a top netlist with an unknown D input at ``u_rec_out.rec_valid_reg``
+   * - SLVT share
+     - at most 35% of the kit cells of each level and of the whole design
+     - ``own-vt``
+     - a slice netlist with every RVT cell renamed to SLVT (79.3%)
+   * - Outline
+     - channels at most 12 um wide
+     - ``own-outline``
+     - ``u_slice1`` moved 4.032 um east, which opens a 16.0 um channel
+   * - IR drop of both levels
+     - slice and top drop added at most 3% on each rail
+     - ``own-ir``
+     - a top report without the VSS drop, and one whose VDD drop can't be read
+
+Neither level's constraints limit the slew on clock paths
+(``set_max_transition -clock_path``), so the project runs no clock-slew check
+of its own.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` reads the final netlists of both levels in
+OpenSTA, links the top, and reads the top's SPEF and the slice's SPEF once
+under each slice instance (``read_spef -path``). The constraints are the
+top's alone, so the port budgets count from the mean clock arrival over the
+registers of both levels. Each report gives the worst path of three kinds
+(inside one slice, within the top and its ports, and across the levels) and
+the mean clock arrival at each level's registers.
+
+The kit's clock gates put a condition on ``ENA`` and ``SE`` on the arc to the
+falling gated clock, and with ``scan_en`` held at 1 OpenSTA then passes no
+rising clock edge through a gate. The script reads a copy of the sequential
+views without that condition. With the kit's views, 18,393 endpoints behind
+clock gates are unconstrained in ``shift``.
+
+Outline
+~~~~~~~
+
+``scripts/check_outline.tcl`` reads the top's database. The notch is the hard
+placement blockage at the die's northeast corner, and the core inside the L
+is the core area less the notch. Utilization is the area of the placed cells
+without fill over the core inside the L less the slices and SRAMs. A channel
+is the gap between facing edges of a slice and another slice, an SRAM or the
+notch, with no block between them and no placement row in it. A gap that
+holds rows is top placement area (the band and the strip) and is reported
+without a limit.
+
+IR drop and SLVT share
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ir_drop_sum.py`` reads the ``ir`` check of each level's whole
+sign-off run (``build/signoff/tre_slice/report.json`` and
+``build/signoff/tre_top/report.json``) and adds the drops of each rail. The
+top's drop is taken at the slices' pins, so the two add. Under ``make
+signoff`` it also fails when a file that a run read has changed since.
+``scripts/vt_share.tcl`` counts the kit cells of each final netlist by
+threshold, each slice copy with its own cells in the whole design.
+
+Results
+~~~~~~~
+
+The slice was measured on its final database and the top on a routed
+database built before the top's current rebuild, both with the scripts as
+they stand. ``make signoff`` has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12
+
+   * - Check
+     - Figure
+     - Result
+   * - Flat timing, ``func``
+     - setup -23.6 ps at slow, 91.1 ps at typical, 151.3 ps at fast; hold
+       22.5, 10.7 and 0.8 ps
+     - fail
+   * - Flat timing, ``shift``
+     - setup 582.1, 710.9 and 785.1 ps; hold 22.5, 10.7 and 0.8 ps
+     - pass
+   * - Scan shift
+     - slice 8 chains, top 20 chains, no wrong sample
+     - pass
+   * - Four-state reset
+     - no unknown control output or clock-gate enable at either level
+     - pass
+   * - SLVT share
+     - slice 11.28%, top 6.29%, whole design 9.67%
+     - pass
+   * - Outline
+     - utilization 17.07% (cells and blocks 63.87% of the core inside the
+       L); channels 11.968 um between slices, 4.28 um to the map SRAMs,
+       8.64 um to the record FIFO, 5.152 um to the notch
+     - pass
+   * - IR drop of both levels
+     - VDD 0.327% + 2.058% = 2.385%, VSS 0.373% + 1.821% = 2.194%
+     - pass
+
+The one flat miss is the path from ``rec_ready`` to
+``u_rec_out.spare_data[6]_reg`` at the slow corner. The slices' registers
+receive the clock 49 to 63 ps later than the top's own (514.9 ps against
+564.1 to 578.1 ps at the slow corner), so the mean over both levels, from
+which the 550 ps input budget counts, lies about 40 ps later than at the top
+alone. The worst paths across the levels have 77.2 ps of setup slack at the
+slow corner (``u_slice3/u_regs.rsp_data[18]_reg`` to
+``u_drain.fifo_write_data[18]_reg``) and 9.7 ps of hold slack at the fast
+corner (``u_distributor.upd_cycles[88]_reg`` to
+``u_slice1/lane_cycles[8]_reg``).
+
 Not covered yet
 ---------------
 
-* A marked event that finds the value queue full.
 * ``TIMESTAMP_DROPS`` saturating at 65,535.
 * Wrap of the 48-bit running cycle sum and unattributed-cycles register, and
   of the 40-bit bucket cycle sum.

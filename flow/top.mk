@@ -116,7 +116,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_GDS ?= $(SLICE)/final.gds
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-flat
+.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
 
 # clock tree with the slices and SRAMs joined by hand, then repair
 $(TOP)/cts.key: $(TOP)/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl $(TOP_LATE) $(TOOLS) FORCE
@@ -192,17 +192,3 @@ top-gds: $(TOP)/final.gds $(TOP)/final.png
 
 top-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/tre_top.toml -j 4 --out $(BUILD)/signoff/tre_top
-
-# timing of both levels flat, one session for each mode and corner
-FLAT := $(BUILD)/flat
-
-flat_sta = $(call run_logged,FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_OUT=$(FLAT) \
-	sta -no_init -exit scripts/flat_timing.tcl,$(FLAT)/flat_$(1)_$(2).log)
-
-top-flat: $(TOP)/final.odb $(SLICE)/final.odb
-	@mkdir -p $(FLAT)
-	$(call flat_sta,func,slow)
-	$(call flat_sta,func,fast)
-	$(call flat_sta,shift,slow)
-	$(call flat_sta,shift,fast)
-	@cat $(FLAT)/flat_*_timing.txt

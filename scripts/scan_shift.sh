@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: scripts/scan_shift.sh [-c chains.txt] [-d database.odb | -n netlist.v] [-o out_dir] tre_slice|tre_top [block_netlist.v ...]
-# block netlists are those of the hardened blocks that the level instantiates
+# usage: scripts/scan_shift.sh [-c chains.txt] [-b block_chains.txt] [-d database.odb | -n netlist.v] [-o out_dir] tre_slice|tre_top [block_netlist.v]
+# the block netlist is that of the hardened block that the level instantiates,
+# and its chain list joins the level's own into the chains through the block
 set -eu
 
 usage() {
-  echo "usage: $0 [-c chains.txt] [-d database.odb | -n netlist.v] [-o out_dir] tre_slice|tre_top [block_netlist.v ...]" >&2
+  echo "usage: $0 [-c chains.txt] [-b block_chains.txt] [-d database.odb | -n netlist.v] [-o out_dir] tre_slice|tre_top [block_netlist.v]" >&2
   exit 2
 }
 
@@ -16,12 +17,14 @@ fail() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 chains=
+block_chains=
 database=
 netlist=
 out_dir=
-while getopts c:d:n:o: option; do
+while getopts c:b:d:n:o: option; do
   case $option in
     c) chains=$OPTARG ;;
+    b) block_chains=$OPTARG ;;
     d) database=$OPTARG ;;
     n) netlist=$OPTARG ;;
     o) out_dir=$OPTARG ;;
@@ -36,11 +39,17 @@ case $level in
   tre_slice | tre_top) ;;
   *) usage ;;
 esac
+[ $# -le 1 ] || usage
+[ -z "$block_chains" ] || [ $# -eq 1 ] || fail "a block chain list needs the block netlist"
+[ $# -eq 0 ] || [ -n "$block_chains" ] || fail "the block netlist needs its chain list (-b)"
 
 chains=${chains:-$root/build/$level/scan_chains.txt}
 database=${database:-$root/build/$level/place.odb}
 out_dir=${out_dir:-$root/build/owncheck/scan/$level}
-design=$root/designs/$level.json
+case $level in
+  tre_slice) design=$root/designs/tre_slice.json ;;
+  tre_top) design=$root/design.json ;;
+esac
 mkdir -p "$out_dir"
 log=$out_dir/scan_shift.log
 : > "$log"
@@ -50,7 +59,7 @@ for tool in iverilog vvp timeout python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 kit=$flow_home/platforms/asap7/verilog/stdcell
-for file in "$chains" "$design" "$kit/empty.v" "$root/tests/cases/scan_shift_tb.sv" "$@"; do
+for file in "$chains" "$design" "$kit/empty.v" "$root/tests/cases/scan_shift_tb.sv" "$root/scripts/scan_compose.py" ${block_chains:+"$block_chains"} "$@"; do
   [ -s "$file" ] || fail "missing $file"
 done
 start=$(date +%s)
@@ -99,6 +108,17 @@ scan_width=$(awk '$1 == "input" && $2 == "scan_in" { print $3 }' "$out_dir/ports
 [ -n "$scan_width" ] || fail "$level has no scan_in port"
 [ "$(awk '$1 == "output" && $2 == "scan_out" { print $3 }' "$out_dir/ports.txt")" = "$scan_width" ] || fail "scan_out of $level is not as wide as scan_in"
 grep -q '^input scan_en 1$' "$out_dir/ports.txt" || fail "$level has no scan_en port"
+
+# chains through the block, from the block's list and the level's wiring
+if [ -n "$block_chains" ]; then
+  block=$(awk '$1 == "module" { sub(/\(.*/, "", $2); print $2; exit }' "$1")
+  [ -n "$block" ] || fail "no module in $1"
+  python3 "$root/scripts/scan_compose.py" "$level" "$netlist" "$chains" "$block" "$1" "$block_chains" > "$out_dir/chains.txt" || {
+    cat "$out_dir/chains.txt"
+    exit 1
+  }
+  chains=$out_dir/chains.txt
+fi
 
 # chain list into chain sizes and one check for every flop. a slash in a name
 # separates the hierarchy, and an escaped one belongs to the name
@@ -272,7 +292,7 @@ if ! iverilog -g2012 -I"$out_dir" -s scan_shift_tb -o "$out_dir/scan_shift.vvp" 
 fi
 compiled=$(date +%s)
 status=0
-timeout 1800 vvp -n "$out_dir/scan_shift.vvp" >> "$log" 2>&1 || status=$?
+timeout 3600 vvp -n "$out_dir/scan_shift.vvp" >> "$log" 2>&1 || status=$?
 finish=$(date +%s)
 grep '^SCAN' "$log" || true
 echo "scan_shift $level: netlist and bench $((built - start)) s, build $((compiled - built)) s, run $((finish - compiled)) s"
