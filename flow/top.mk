@@ -116,7 +116,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_GDS ?= $(SLICE)/final.gds
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
+.PHONY: top-cts top-grt top-route top-repair top-final top-gds top-signoff
 
 # clock tree with the slices and SRAMs joined by hand, then repair
 $(TOP)/cts.key: $(TOP)/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl $(TOP_LATE) $(TOOLS) FORCE
@@ -151,11 +151,22 @@ $(TOP)/route.odb: $(TOP)/route.key
 
 top-route: $(TOP)/route.odb
 
+# slew and capacitance repair on the extracted routed database
+$(TOP)/repair.key: $(TOP)/route.odb flow/top/repair.tcl $(TOP_LATE) $(TOOLS) FORCE
+	$(stage_key)
+
+$(TOP)/repair.odb: $(TOP)/repair.key
+	@rm -f $@
+	$(call top_openroad,flow/top/repair.tcl,repair)
+	@grep "^repair:" $(TOP)/repair.log
+
+top-repair: $(TOP)/repair.odb
+
 # fill, database, DEF, netlist and parasitics, then timing in each mode and
 # corner in a session of its own, and the clock at the typical corner
 report_openroad = $(call run_logged,SIGNOFF_MODE=$(1) REPORT_CORNER=$(2) BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/final_report.tcl,$(TOP)/final_report_$(1)_$(2).log)
 
-$(TOP)/final.key: $(TOP)/route.odb flow/top/final.tcl flow/top/final_report.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/final.key: $(TOP)/repair.odb flow/top/final.tcl flow/top/final_report.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/final.odb: $(TOP)/final.key

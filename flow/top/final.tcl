@@ -1,5 +1,5 @@
 source flow/top/open_corners.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/repair.odb
 
 # fill every gap in the rows, taps and endcaps stay
 filler_placement $fill_cells
