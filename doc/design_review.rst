@@ -132,8 +132,9 @@ Models chapter. A row whose test or run has not been made yet says so.
      - Register reads return on the response bus, the status write is
        16 bits, shared nets are routed once, S2's chains continue into S3,
        and the strip is sized from its tracks at about 24 um.
-     - Global-route congestion of the top, with the strip's overflow and
-       track use read off the map. Not run yet.
+     - Global-route congestion of the top, with the strip's track use cut by
+       cut: no overflow, at most 185 routes on 551 M4 tracks (33.6%) across
+       the strip (runs/006).
    * - DR-12
      - medium
      - 4,000 um2 of cells and 2,247 um2 of SRAM on 80 x 180 um is 43%, not
@@ -157,14 +158,16 @@ Models chapter. A row whose test or run has not been made yet says so.
      - None. Port budgets count from the mean clock arrival at the
        registers, so the insertion delay cancels. The port registers must
        lie within 50 ps of the mean, which the balanced top tree must meet.
-     - ``signoff`` port skew and constraint checks. Not run yet.
+     - ``signoff`` port skew and constraint checks, which pass on the routed
+       top (runs/006).
    * - DR-15
      - none
      - The slice output budget was said to leave out the slice's own
        insertion delay.
      - None, for the same reason. The composition of the two levels is
        checked flat.
-     - Flat timing script. Not written yet.
+     - Flat timing script (``make own-checks``), run in both modes at the
+       slow, typical and fast corners (runs/006, runs/007).
    * - R2-1
      - high
      - After an event-queue overflow every later interval takes the wrong

@@ -94,8 +94,9 @@ The two resets are independent and may be applied alone or together. Each is
 synchronized inside the block. After ``rst_n`` rises the core clears its
 buckets, and accesses to core registers end with ``apb_slverr`` until
 core-ready rises, 171 ``clk`` cycles after ``rst_n`` in simulation, and for up
-to three ``pclk`` cycles more while the APB half sees it. The ``clk``
-insertion delay of the block is not measured yet.
+to three ``pclk`` cycles more while the APB half sees it. The mean ``clk``
+insertion delay at the block's registers is 539.6 ps at SS, 406.1 ps at TT
+and 329.5 ps at FF (run 007).
 
 Port budgets
 ------------
@@ -268,8 +269,8 @@ the GDS are empty because the kit's SRAMs have no layout.
 Measured figures
 ----------------
 
-Figures are entered here from the runs as they are made. Only the base
-slice has been placed so far.
+Figures of the routed base revision, from runs 005 and 007. Timing is on
+extracted parasitics with 5% OCV, and the top is timed with the slice views.
 
 .. list-table::
    :header-rows: 1
@@ -278,27 +279,31 @@ slice has been placed so far.
      - ``tre_slice``, base
      - ``tre_top``, base
      - ECO revision
-   * - placed instances
-     - 23,636
+   * - cells in the final netlist
+     - 24,335
+     - 47,645
      - not measured yet
+   * - worst setup slack, SS
+     - +62.3 ps
+     - +24.4 ps
      - not measured yet
-   * - worst setup slack, slow corner
-     - +63.7 ps after placement, ideal clocks
+   * - worst hold slack, FF
+     - +10.7 ps
+     - +1.7 ps
      - not measured yet
-     - not measured yet
-   * - worst hold slack, fast corner
-     - not measured yet
-     - not measured yet
+   * - clock insertion, mean at SS / TT / FF
+     - 228.6 / 171.9 / 139.3 ps
+     - 539.6 / 406.1 / 329.5 ps
      - not measured yet
    * - SLVT share of cells
-     - 12.7%
-     - not measured yet
+     - 11.3%
+     - 6.2%
      - not measured yet
    * - static IR drop, worst rail
+     - 0.37%
+     - 1.34%
      - not measured yet
-     - not measured yet
-     - not measured yet
-   * - power at the workload
-     - not measured yet
-     - not measured yet
+   * - power at the workload, TT
+     - 38.3 mW
+     - 183.8 mW, the four slices included
      - not measured yet

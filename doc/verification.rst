@@ -141,9 +141,31 @@ Slice bench
 -----------
 
 The slice's sign-off configuration tests each slice in place, through the
-``+test=workload`` run of the top-level testbench. A bench of its own,
-``tb/tre_slice_tb.sv``, which drives ``tre_slice`` at its pins, is being
-written as a further bench of that configuration.
+``+test=workload`` run of the top-level testbench, and with a bench of its own
+(``tb/tre_slice_tb.sv``) that drives ``tre_slice`` at its pins beyond what the
+top ever sends. It runs as a further bench of that configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=reset``
+     - resets from a random start and in mid-traffic, the sweep flag in both
+       phases of every cycle pair, the 32 initial credits at four a cycle,
+       and a group and a register read at the first credit
+   * - ``+test=same_bucket``
+     - updates of one word at distances 1 to 4, two words of a bank
+       interleaved, updates around a drain of their bucket (DR-2), and
+       distances 1 to 4 while drain bursts hold the bank
+   * - ``+test=drains``
+     - a drain of every bank every cycle while near-full shares arrive, so
+       that the merge guard acts in every buffer entry, and a lone update
+       behind drains
+   * - ``+test=overflow``
+     - one bank drained every cycle until later groups overflow the queue,
+       the updates counter against the groups that fit, and the status flag
+       cleared by a write of 1
 
 Coverage and mutants
 --------------------
@@ -461,10 +483,10 @@ Not covered yet
 * Updates exactly 1 and 2 cycles after a drain of their bucket at the top's
   pins (DR-2), which ``+test=same_bucket`` leaves to chance.
 * The time from a core reset to core-ready, to the cycle.
-* At the top: the netlist four-state simulation, the scan shift simulation,
-  global-route congestion (DR-11), port skew (DR-14), flat timing (DR-15)
-  and the sign-off crossing check. The top's placed timing has not been run
-  yet.
+* The release bar on mutants counts only the design's own bench. The slice
+  is tested in place by the top's ``+test=workload`` run, which alone catches
+  25 of the slice's 30 mutants (83.3%) against a bar of 85%. The slice
+  testbench catches the rest but counts only as an extra bench.
 
 The unit benches in ``tb/unit`` are not part of the sign-off runs, and this
 plan does not rely on them.

@@ -110,3 +110,23 @@ hold figures are before any hold repair.
      - 0 at global route
      - 0 (stock markers only)
      - L in 362.88 x 336.96 um
+   * - Top, second routed (007)
+     - 670d692
+     - ``tre_top``
+     - routed, GDS, whole sign-off
+     - +7.7
+     - 0
+     - +1.8 (FF)
+     - 0 at global route
+     - 0 (stock markers only)
+     - L in 362.88 x 336.96 um
+   * - Top, after the repair stage (007)
+     - 371c37e
+     - ``tre_top``
+     - repaired, rerouted, GDS, whole sign-off, SIGNOFF PASS
+     - +24.4
+     - 0
+     - +1.7 (FF)
+     - 0 at global route
+     - 0 (stock markers only)
+     - 64.0% of the L's core with the slices and SRAMs

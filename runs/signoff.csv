@@ -15,3 +15,20 @@ tre_slice,setup_slack_ns,0.062253
 tre_slice,synth_cells,21305
 tre_slice,timed_endpoints,17300
 tre_slice,wire_length_um,139063
+tre_top,bench_blocks_per_cycle,1
+tre_top,bench_cycles,68134
+tre_top,bench_steady_end_ns,33854.7
+tre_top,bench_steady_start_ns,29784.7
+tre_top,cell_area_um2,6679.54
+tre_top,core_area_um2,120769
+tre_top,die_area_um2,122276
+tre_top,excepted_endpoints,348
+tre_top,exceptions,7
+tre_top,hold_slack_ns,0.001686
+tre_top,max_delays_ns,1
+tre_top,period_ns,1
+tre_top,power_mw,183.782
+tre_top,setup_slack_ns,0.02437
+tre_top,synth_cells,44709
+tre_top,timed_endpoints,32862
+tre_top,wire_length_um,386710
