@@ -43,8 +43,9 @@ RTL; doc/specification.rst, "Freeze").
 
 ## Status
 
-Both levels are routed to GDS at 1.0 GHz. `signoff run` passes whole on the
-slice (SIGNOFF PASS) and on the top (SIGNOFF PASS, with the `--record` run that wrote its row in runs/signoff.csv). The project's own checks (flat timing in
+Both levels are routed to GDS at 1.0 GHz. `signoff run` gives SIGNOFF PASS
+whole on the slice and on the top, the top in the `--record` run that wrote
+its row in runs/signoff.csv. The project's own checks (flat timing in
 both modes at three corners, scan shift through every chain of both levels,
 the four-state reset simulation of both final netlists, SLVT share, the
 outline and channels, and the IR drop of both levels added) run in
