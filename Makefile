@@ -193,4 +193,5 @@ clean-slice:
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/ci.mk
+-include flow/eco.mk
 -include flow/signoff.mk

@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=same_bucket"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tre_ref.sv",

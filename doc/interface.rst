@@ -721,3 +721,106 @@ Where requests meet
      - the counter reads 0, and the block is not counted
    * - a full record FIFO
      - drain frames and timestamp frames wait; nothing is lost
+
+ECO revision
+------------
+
+The ECO revision has the base's ports, outlines and pins. It differs in the
+bank's arithmetic and the slice ``STATUS`` register (ECO A, in every slice)
+and in the rule that stalls the walker (ECO B, at the top). Everything not
+stated here is as in the base.
+
+Saturating count and carry flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update adds its cycles and instruction count to the bucket word as in the
+base, with two changes:
+
+* The execution count (bits 23:0) holds at 0xFFFFFF where the sum would carry
+  out of bit 23. It stays there until a drain or the clear sweep writes zero.
+* The cycle sum (bits 63:24) still wraps. An update whose cycle addition
+  carries out of bit 63 sets the carry flag of its bank.
+
+The flag is set by an update that carries, and by nothing else. A drain or a
+clear never sets it, and an update that carries in the count alone leaves it
+unchanged. Forwarding sees the saturated count, so an update that reads a word
+one or two cycles after another one sees the value written, as in the base.
+The flag of bank k is set at the edge that writes the update's word, one edge
+after its EX edge, and a read of ``STATUS`` that is on the slice pins in cycle
+c returns the flags as they are after the edge that ends cycle c + 2. An
+update that is on the pins in cycle u and meets no contention is therefore
+seen by a read in cycle u + 4 or later.
+
+The slice ``STATUS`` register becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Function
+   * - 0
+     - queue overflow
+     - read, write 1 to clear
+     - sticky, as in the base
+   * - 1
+     - clear sweep busy
+     - read only
+     - as in the base
+   * - 7:2
+     - carry flags
+     - read, write 1 to clear
+     - bit 2 + k is the sticky cycle-sum carry flag of bank k (k = 0 to 5)
+   * - 15:8
+     - reserved
+     - read 0, writes ignored
+     -
+
+A write to ``STATUS`` clears each flag whose bit is 1 in ``reg_wdata`` and
+leaves the others. A core reset clears every flag. A write with 0 in a flag's
+bit never changes it.
+
+Stall rule
+~~~~~~~~~~
+
+In the base, the walker and the front end stall whenever any slice's next
+credit count is below 4. In the ECO revision the registered stall is set when
+core-ready is low, or when some slice that the next group addresses needs more
+credits than its next count. The next group is the group held at the
+distributor while stalled, and otherwise the group entering the group register.
+A slice's need is the number of the group's slots that go to it (0 to 4). A
+slice that the next group does not address never stalls the walker, so a slice
+held by drains or same-bank contention slows only the groups that reach it.
+Credits are taken and returned as in the base, and a group is never sent
+against credits that are already spent.
+
+Where requests meet in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a cycle-sum carry and a write 1 to clear that bank's flag, in the same
+       cycle at the flag
+     - the flag stays set
+   * - a drain of a bucket and an update of that bucket that carries, in the
+       same cycle at EX
+     - the order of the base holds: an update issued before the drain is in
+       the drained word and sets the flag; a drain issued first returns the
+       word without it, and the later update adds to zero and carries
+       nothing
+   * - two updates of one bucket at distance 1 or 2 that both carry in the
+       count
+     - the count reads 0xFFFFFF after both, and the cycle sum has both added
+   * - an update that carries in the count and one that carries in the cycle
+       sum, in one combined entry
+     - the count holds at 0xFFFFFF, the cycle sum wraps and the flag is set
+   * - the group held while stalled and credits returned by its slices
+     - the group is presented once every slice it addresses has the credits
+       it needs; the other slices' credits do not hold it
+   * - a held group whose slice has enough credits while another slice has
+       fewer than 4
+     - the group is sent; the base would stall

@@ -25,35 +25,42 @@ each, driven by make.
 
    * - Level
      - Contents
-     - Cells, plan
-     - Cells, synthesized
+     - Cells, first estimate
+     - Cells, planned (placed instances)
      - Macros
    * - ``tre_slice``
      - pin registers, input queue, bank crossbar, ``BANKS`` bank pipelines,
        drain return and status logic
      - 28,000
-     - 21,305
+     - about 24,300
      - ``BANKS`` x ``fakeregfile_128x64`` (6)
    * - ``tre_top``
      - trace decoder, block walker and map, cycle spreader, distributor and
        credits, drain control, record FIFO, APB bridge
      - 19,000 of its own
-     - 42,069 of its own
+     - about 47,600 of its own
      - 2 x ``fakeram7_2048x39``, 1 x ``fakeregfile_128x64``
    * - engine
      - four slices and the top
      - 131,000
-     - 127,289
+     - about 145,000
      - 4 x ``BANKS`` + 3 (27)
 
 The number of banks in a slice is the package parameter ``BANKS``. The plan
 used 8, and 6 to 10 is accepted. A bank holds 128 buckets, so ``BANKS`` sets
-the bucket count and the macro count. ``BANKS`` is 6. The first synthesis put
-the top at 42,069 cells against the plan's 19,000, and 6 banks bring the whole
-engine nearest 131,000 placed instances, at an estimated 141,600 (run record
-"Trial synthesis and the choice of BANKS"). The slice count above is for
-``BANKS`` = 6. The top was synthesized at ``BANKS`` = 8, with the slices as
-black boxes.
+the bucket count and the macro count. ``BANKS`` is 6.
+
+The first estimate was corrected by the trial synthesis. The top's own logic
+came out at 42,069 cells, 2.2 times its estimate, because the decoder is
+pipelined for the clock and the event, value and timestamp queues are built
+of flip-flops. The slice synthesized to 21,305 cells at 6 banks. Six banks is
+the setting that brings the engine nearest 131,000 placed instances (run
+record "Trial synthesis and the choice of BANKS"). The planned sizes above are
+the routed databases' cells without taps and fill (slice 24,335 in run 005,
+top 47,645 in run 007), and they are the sizes that the ECO limits count
+from. The size ceilings in the sign-off limits (56,000 cells for the slice
+and 38,000 for the top, each allowed 1.5 times at synthesis) are twice each
+level's first estimate, and both levels synthesize well inside them.
 
 .. list-table::
    :header-rows: 1
@@ -948,8 +955,9 @@ ECO provision
 ECO A changes the EX stage of every bank and the slice status register. ECO B
 changes the stall rule at the top. Each is a script on the routed database,
 with placement and the clock tree frozen and at most 1.5% of the level's
-instances added or moved. That is 354 of the placed slice's 23,636
-instances, and 729 of the placed top's 48,640.
+instances added or moved, counted on the routed base database without taps
+and fill. That is 365 of the slice's 24,335 cells (run 005) and 714 of the
+top's 47,645 (run 007). Resized cells are counted and reported apart.
 
 Spare cells are placed after global placement. Each bank pipeline has 4
 ``NAND2``, 4 ``NOR2``, 4 ``INV``, 2 ``AO22``, 2 ``OA21`` and 2 ``XOR2`` (all

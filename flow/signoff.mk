@@ -7,13 +7,21 @@ FLAT_CORNERS := slow fast typical
 OWN_FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),own-flat-$(mode)-$(corner)))
 OWN_CHECKS := $(OWN_FLAT) own-scan-slice own-scan-top own-xcheck-slice own-xcheck-top own-vt own-outline own-ir
 
-# both levels to GDS, the sign-off command on each, then the own checks.
-# Every step runs even after another failed, except those that need a build
-# that failed, and the slice's run comes first because the top's levels
-# check reads it.
-SIGNOFF_STEPS := slice-gds top-gds slice-signoff top-signoff $(OWN_CHECKS)
+# the same checks on the ECO revision
+OWN_ECO := $(OWN)/eco
+SIGNOFF_ECO_SLICE := $(BUILD)/signoff/tre_slice_eco
+SIGNOFF_ECO_TOP := $(BUILD)/signoff/tre_top_eco
+OWN_ECO_FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),own-eco-flat-$(mode)-$(corner)))
+OWN_ECO_CHECKS := $(OWN_ECO_FLAT) own-eco-scan-slice own-eco-scan-top own-eco-xcheck-slice own-eco-xcheck-top own-eco-vt own-eco-ir
 
-.PHONY: signoff own-checks $(OWN_CHECKS)
+# both levels of both revisions to GDS, the sign-off command on each, then
+# the own checks. Every step runs even after another failed, except those
+# that need a build that failed, and each slice's run comes first because
+# its top's levels check reads it.
+SIGNOFF_STEPS := slice-gds top-gds slice-signoff top-signoff $(OWN_CHECKS) \
+	eco-slice-gds eco-top-gds eco-slice-signoff eco-top-signoff $(OWN_ECO_CHECKS)
+
+.PHONY: signoff own-checks own-eco-checks $(OWN_CHECKS) $(OWN_ECO_CHECKS)
 
 signoff:
 	@if $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS); then \
@@ -28,6 +36,14 @@ own-checks:
 		echo "own checks: all pass"; \
 	else \
 		echo "own checks: a check failed, see the lines above and $(OWN)"; \
+		exit 1; \
+	fi
+
+own-eco-checks:
+	@if $(MAKE) --no-print-directory -j1 -k $(OWN_ECO_CHECKS); then \
+		echo "own checks of the ECO revision: all pass"; \
+	else \
+		echo "own checks of the ECO revision: a check failed, see the lines above and $(OWN_ECO)"; \
 		exit 1; \
 	fi
 
@@ -70,3 +86,31 @@ own-outline: $(TOP)/final.odb
 own-ir:
 	@mkdir -p $(OWN)/ir
 	python3 scripts/ir_drop_sum.py --current $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json | tee $(OWN)/ir/ir_drop_sum.txt
+
+# the ECO revision, with the ECO slice inside the ECO top
+$(OWN_ECO_FLAT): own-eco-flat-%: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
+	@mkdir -p $(OWN_ECO)/flat
+	$(call run_logged,FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_TOP=$(ECO_TOP) FLAT_SLICE=$(ECO_SLICE) \
+		FLAT_OUT=$(OWN_ECO)/flat sta -no_init -exit scripts/flat_timing.tcl,$(OWN_ECO)/flat/flat_$(subst -,_,$*).log)
+	@head -n 2 $(OWN_ECO)/flat/flat_$(subst -,_,$*)_timing.txt
+
+own-eco-scan-slice: $(ECO_SLICE)/final.odb
+	scripts/scan_shift.sh -c $(ECO_SLICE)/scan_chains.txt -n $(ECO_SLICE)/final.v -o $(OWN_ECO)/scan/tre_slice tre_slice
+
+own-eco-scan-top: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
+	scripts/scan_shift.sh -c $(ECO_TOP)/scan_chains.txt -b $(ECO_SLICE)/scan_chains.txt -n $(ECO_TOP)/final.v \
+		-o $(OWN_ECO)/scan/tre_top tre_top $(ECO_SLICE)/final.v
+
+own-eco-xcheck-slice: $(ECO_SLICE)/final.odb
+	scripts/xcheck.sh -o $(OWN_ECO)/xcheck/tre_slice-final tre_slice $(ECO_SLICE)/final.v
+
+own-eco-xcheck-top: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
+	scripts/xcheck.sh -o $(OWN_ECO)/xcheck/tre_top-final tre_top $(ECO_TOP)/final.v $(ECO_SLICE)/final.v
+
+own-eco-vt: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
+	@mkdir -p $(OWN_ECO)/vt
+	tclsh scripts/vt_share.tcl $(ECO_TOP)/final.v $(ECO_SLICE)/final.v | tee $(OWN_ECO)/vt/vt_share.txt
+
+own-eco-ir:
+	@mkdir -p $(OWN_ECO)/ir
+	python3 scripts/ir_drop_sum.py --current $(SIGNOFF_ECO_SLICE)/report.json $(SIGNOFF_ECO_TOP)/report.json | tee $(OWN_ECO)/ir/ir_drop_sum.txt

@@ -64,8 +64,16 @@ $(TOP)/pdn.odb: $(TOP)/pdn.key
 
 top-pdn: $(TOP)/pdn.odb
 
+# the top port table of the interface specification, which gives each pin
+# its edge, so that other edits of that document rebuild nothing
+$(TOP)/top_ports.rst: doc/interface.rst FORCE
+	@mkdir -p $(@D)
+	@awk 'BEGIN {print ""} /^Top ports$$/ {on = 1} on && seen && /^[A-Z]/ {exit} on {print} on && /^   \* - / {seen = 1}' $< > $@.new
+	@grep -q '^Top ports$$' $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # global placement, pins, spares and scan chains
-$(TOP)/gpl.key: $(TOP)/pdn.odb flow/top/gpl.tcl flow/scan_stitch.tcl doc/interface.rst $(TOP_COMMON) $(TOOLS) FORCE
+$(TOP)/gpl.key: $(TOP)/pdn.odb flow/top/gpl.tcl flow/scan_stitch.tcl $(TOP)/top_ports.rst $(TOP_COMMON) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/gpl.odb: $(TOP)/gpl.key
@@ -152,11 +160,12 @@ $(TOP)/route.odb: $(TOP)/route.key
 top-route: $(TOP)/route.odb
 
 # slew and capacitance repair on the extracted routed database
-$(TOP)/repair.key: $(TOP)/route.odb flow/top/repair.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/repair.odb: $(TOP)/repair.key
 	@rm -f $@
+	$(call top_openroad,flow/top/extract.tcl,extract)
 	$(call top_openroad,flow/top/repair.tcl,repair)
 	@grep "^repair:" $(TOP)/repair.log
 

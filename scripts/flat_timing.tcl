@@ -187,6 +187,26 @@ if {![catch {::clock_arrival::measure clk} measured]} {
   }
 }
 
+# clock at each slice's first clock cells, and the slice's own insertion
+# from there to the mean of its registers, as seen in this flat setup
+set slice_clocks {}
+foreach level [lsort [dict keys $times]] {
+  if {$level eq "top"} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $level/clk]] -leaf] {
+    if {[get_property $pin direction] ne "input" || [partition $pin] ne $level} continue
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    lappend loads [expr {1e12 * [tcl::mathop::+ {*}[dict values $corners]] / [dict size $corners]}]
+  }
+  if {![llength $loads]} {
+    error "flat: no clock load inside $level"
+  }
+  set pin_arrival [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
+  set values [dict get $times $level]
+  set level_mean [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend slice_clocks [format "%s %.1f ps at its clock cells, insertion %.1f ps" $level $pin_arrival [expr {$level_mean - $pin_arrival}]]
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set handle [open $report w]
@@ -199,6 +219,7 @@ foreach side {max min} {
   }
 }
 puts $handle "mean clk arrival at the registers: [expr {[llength $arrivals] ? [join $arrivals {, }] : {not measured}}]"
+puts $handle "slice clock: [join $slice_clocks {, }]"
 foreach problem [lrange $problems 0 19] {
   puts $handle "problem: $problem"
 }

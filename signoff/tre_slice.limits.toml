@@ -26,3 +26,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# frozen outline: 80 x 137.7 um
+[[goal]]
+figure = "die_area_um2"
+min = 11015
+max = 11017

@@ -21,6 +21,11 @@ proc ::set_driving_cell {args} {
 }
 read_sdc $slice_sdc_file
 
+# the arcs are single values, so they are taken at the edge that the top's
+# tree delivers to the clock pin, its slowest allowed clock edge; the top
+# balances its tree with the slice insertion at the edge it measures
+set_input_transition $clock_slew_target [get_ports $slice_clock_pin]
+
 # the top derates the model's arcs, so they are written without the slice's own derates
 unset_timing_derate
 

@@ -200,13 +200,17 @@ proc delay_branch {entry name measure} {
 
 # slice registers of one pair against the top's mean at the first corner,
 # and the top's registers against the latest pair. The top's clock arrivals
-# are scaled to what extraction will give, while the slice's insertion is
-# already an extracted figure.
+# and the slice pins' are each scaled to what extraction will give, while
+# the slice's insertion, read at the pin's edge, is already an extracted
+# figure.
 proc pair_error {index} {
   set corner [lindex $::loaded_corners 0]
-  set offsets [dict get [slice_offsets] $corner]
   set insertion [dict get [slice_insertion] $corner]
-  mean [lmap pin [dict get $::pair_pins $index] {expr {$::clock_estimate_ratio * ([dict get $offsets $pin] - $insertion) + $insertion}}]
+  set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] $corner]}]
+  mean [lmap pin [dict get $::pair_pins $index] {
+    set arrival [dict get [pin_arrival $pin clk] $corner]
+    expr {$::slice_pin_estimate_ratio * $arrival + [insertion_at $insertion [pin_edge $pin]] - $::clock_estimate_ratio * $mean}
+  }]
 }
 
 proc top_error {} {

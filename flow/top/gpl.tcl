@@ -17,7 +17,9 @@ buffer_ports
 insert_buffer -buffer_cell $scan_out_buffer -net [[[$block findBTerm scan_en] getNet] getName] \
   -buffer_name scan_en_buffer -net_name scan_en_buffered
 
-# pins where the first placement wants them, then the placement itself
+# pins where the first placement wants them, then the placement itself. The
+# edges come from the port table alone, cut out of the interface document.
+set interface_doc $build_dir/top_ports.rst
 global_placement -skip_io -density $place_density
 place_pins {*}[constrain_pins]
 global_placement -timing_driven -density $place_density

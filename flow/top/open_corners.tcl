@@ -43,8 +43,9 @@ proc microns {value} {
   ord::dbu_to_microns $value
 }
 
-# slice insertion delay at each loaded corner, in ps, as measured on the
-# slice database that the views came from
+# slice insertion delay at each loaded corner, in ps, against the edge at
+# the slice's clock pin, as measured on the slice database that the views
+# came from
 proc slice_insertion {} {
   set found {}
   foreach corner $::loaded_corners {
@@ -53,10 +54,36 @@ proc slice_insertion {} {
       error "no slice insertion delay $file"
     }
     set handle [open $file]
-    dict set found $corner [string trim [read $handle]]
+    set rows [lmap line [split [string trim [read $handle]] \n] {string trim $line}]
     close $handle
+    if {[llength $rows] < 2 || [llength [lindex $rows 0]] != 2} {
+      error "slice insertion table $file is not a list of edges and delays"
+    }
+    dict set found $corner $rows
   }
   return $found
+}
+
+# insertion at one edge, straight between the measured edges and held at
+# the ends
+proc insertion_at {table edge} {
+  lassign [lindex $table 0] low_edge low_delay
+  if {$edge <= $low_edge} {
+    return $low_delay
+  }
+  foreach row [lrange $table 1 end] {
+    lassign $row high_edge high_delay
+    if {$edge <= $high_edge} {
+      return [expr {$low_delay + ($high_delay - $low_delay) * ($edge - $low_edge) / ($high_edge - $low_edge)}]
+    }
+    lassign $row low_edge low_delay
+  }
+  return $low_delay
+}
+
+# edge at a pin in ps, the slower of rise and fall
+proc pin_edge {name} {
+  get_property [sta::find_pin $name] slew_max
 }
 
 # clock arrival at a pin for each corner, in ps, midway between early and late
@@ -87,7 +114,8 @@ proc slice_offsets {} {
     set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] $corner]}]
     foreach pin [slice_clock_pins] {
       set arrival [dict get [pin_arrival $pin clk] $corner]
-      dict set offsets $corner $pin [expr {$arrival + [dict get $insertion $corner] - $mean}]
+      set delay [insertion_at [dict get $insertion $corner] [pin_edge $pin]]
+      dict set offsets $corner $pin [expr {$arrival + $delay - $mean}]
     }
   }
   return $offsets
@@ -155,8 +183,9 @@ proc report_clock_tree {file} {
   set insertion [slice_insertion]
   dict for {corner pins} [slice_offsets] {
     dict for {pin offset} $pins {
-      puts $handle [format "clk %s: %s at %.1f ps, slice insertion %.1f ps, registers %+.1f ps against the top's mean" \
-        $corner $pin [dict get [pin_arrival $pin clk] $corner] [dict get $insertion $corner] $offset]
+      set edge [pin_edge $pin]
+      puts $handle [format "clk %s: %s at %.1f ps, edge %.1f ps, slice insertion %.1f ps, registers %+.1f ps against the top's mean" \
+        $corner $pin [dict get [pin_arrival $pin clk] $corner] $edge [insertion_at [dict get $insertion $corner] $edge] $offset]
     }
   }
 

@@ -10,17 +10,11 @@ read_constraints $sdc_file
 set_routing_layers -signal [join $top_signal_layers -] -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/repair_routed.spef
+# parasitics extracted from the routed database in a session of its own
 foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/repair_routed.spef
 }
 
-# long scan and logic wires came out over the slew limit once extracted,
-# where the global route's estimate had them within it, so the last ones
-# are repaired here on the extracted parasitics
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,18 +35,48 @@ proc net_states {} {
 
 set before [cell_states]
 set connections [net_states]
-set eco_slew_margin 10
-set eco_cap_margin 10
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
+
+# long scan and logic wires came out over the slew limit once extracted,
+# where the global route's estimate had them within it
+set eco_slew_margin 10
+set eco_cap_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-# timed flat, the port budgets count from the mean clock arrival over the
-# slices' registers too, which lie about 25 ps after the top's own, so the
-# top's setup paths keep that much more than they need alone
-set eco_setup_margin 25
+# setup keeps a little over what the flat port budgets need beyond the
+# views, since the slices are clocked with the top's mean
+set eco_setup_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+# hold on extracted parasitics at the fast corner, with enough margin that
+# the reroute of a neighbouring net in an ECO does not undo it. The record
+# FIFO's write data had 1.7 ps left here, from the SRAM's 50 ps hold and its
+# clock pin 37 ps after the launching flops.
+set eco_hold_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+
+# only new and resized cells are legalized; every other cell stays put
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # the nets whose pins changed, or that reach a new, resized or moved cell
 set changed {}
@@ -75,26 +99,34 @@ foreach name $changed {
     }
   }
 }
-global_route -end_incremental
-puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed"
-
-# the detailed router, given the changed nets alone on a routed database,
-# routed every net again over the old wires and ran into a million
-# violations, so every signal wire is taken out and the whole block is
-# routed again on the updated guides
-if {[dict size $nets]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 -verbose 1
-  fail "routing violations after repair" [drt::detailed_route_num_drvs]
-  check_antennas -report_file $build_dir/repair_antennas.rpt
-  fail "antenna violations after repair" [ant::antenna_violation_count]
 }
+global_route -end_incremental
+
+# the detailed router keeps every net that still has its wires and routes
+# the rest, so the changed nets and those that the incremental global route
+# took up are the ones routed again
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set name [$net getName]
+  if {[$net getWire] eq "NULL" && ([dict exists $wired $name] || ![dict exists $connections $name])} {
+    lappend rerouted $name
+  }
+}
+set handle [open $build_dir/repair_nets.txt w]
+puts $handle [join [lsort $rerouted] \n]
+close $handle
+puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed, [llength $rerouted] nets to route again"
+
+detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 -verbose 1
+fail "routing violations after repair" [drt::detailed_route_num_drvs]
+check_antennas -report_file $build_dir/repair_antennas.rpt
+fail "antenna violations after repair" [ant::antenna_violation_count]
 
 check_placement -verbose
 write_db $build_dir/repair.odb

@@ -113,13 +113,15 @@ set clock_macro_buffer BUFx12_ASAP7_75t_L
 set sram_clock_levels 2
 
 # delay that lines the slices' registers up with the top's own, one buffer a
-# step. The top's clock arrivals came out 9% earlier once extracted than
-# estimated with M5 wires (515 against 565 ps at SS), and the slices' pins
-# 7% earlier, so the estimates are scaled before the comparison.
+# step. Once extracted, the top's mean clock arrival came out 8.5% earlier
+# than estimated with M5 wires (539.6 against 589.4 ps at SS) and the slice
+# pins' 1.4 to 3.0% earlier (321.9 against 326.4 ps, 336.9 against 347.2),
+# so each estimate is scaled by its own ratio before the comparison.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_steps 40
 set clock_delay_tolerance 8.0
-set clock_estimate_ratio 0.91
+set clock_estimate_ratio 0.915
+set slice_pin_estimate_ratio 0.98
 
 # port registers within this of the mean stay on their leaf, others may
 # move to a leaf within the radius

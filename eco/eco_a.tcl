@@ -1,0 +1,90 @@
+source flow/slice/open_corners.tcl
+source eco/eco_common.tcl
+set eco_flop SDFHx1_ASAP7_75t_L
+load_corners $timing_corners
+read_db $::env(ECO_BASE)
+set ::clock_tree_built 1
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+eco_begin
+
+set banks [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $bank_macro ? $inst : [continue]}}]]
+set resets [pin_net g_bank\[4\].u_bank.reset_reg QN]
+set scan_enable [pin_net reg_wdata_in_reg SE]
+set pin_leaf [pin_net reg_wdata_in_reg CLK]
+
+# status write decode from the pin registers: write to STATUS, active low
+set address_both [new_cell NAND2xp5_ASAP7_75t_R eco_status_address reg_addr_in\[0\]_reg \
+  A [pin_net reg_addr_in\[0\]_reg QN] B [pin_net reg_addr_in\[1\]_reg QN]]
+set write_status_n [new_cell OR3x1_ASAP7_75t_R eco_status_write reg_addr_in\[0\]_reg \
+  A [pin_net reg_sel_in_reg QN] B [pin_net reg_write_in_reg QN] C $address_both]
+
+# status read of address 0 in the response stage
+set read_address_both [new_cell NAND2xp5_ASAP7_75t_R eco_status_read_address u_regs.read_stage2_reg \
+  A [pin_net u_regs.address_stage2\[0\]_reg QN] B [pin_net u_regs.address_stage2\[1\]_reg QN]]
+set read_status [new_cell NOR2xp33_ASAP7_75t_R eco_status_read u_regs.read_stage2_reg \
+  A [pin_net u_regs.read_stage2_reg QN] B $read_address_both]
+
+# write data pin registers for bits 7:2, on the status-write register's
+# clock leaf and after it on its scan chain
+set chain_input [pin_net reg_wdata_in_reg QN]
+set chain_next [lmap iterm [$chain_input getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+set flag_wdata_n {}
+for {set bank 0} {$bank < $banks} {incr bank} {
+  set register [new_flop flag_wdata_in\[$bank\]_reg reg_wdata_in_reg $pin_leaf $scan_enable \
+    [[$block findBTerm reg_wdata\[[expr {$bank + 2}]\]] getNet] $chain_input]
+  set chain_input [pin_net flag_wdata_in\[$bank\]_reg QN]
+  lappend flag_wdata_n $chain_input
+}
+foreach iterm $chain_next {
+  eco_connect $iterm $chain_input
+}
+
+for {set bank 0} {$bank < $banks} {incr bank} {
+  set unit g_bank\[$bank\].u_bank
+  set memory $unit.u_regfile.u_macro
+  set select_ex_n [pin_net $unit.select_ex_reg QN]
+  set select_wb_n [pin_net $unit.select_wb_reg QN]
+  set select_memory_n [pin_net $unit.select_memory_reg QN]
+  set kill_n [pin_net $unit.rd_kill_reg QN]
+
+  # forwarded word's top bit of each field, inverted: every selected source low
+  foreach bit {23 63} {
+    set read_n($bit) [use_spare $bank invx1 A [pin_net $memory rdata_out\[$bit\]]]
+    set base_n($bit) [new_cell OA222x2_ASAP7_75t_R eco_${bank}_base_$bit $unit.ex_data\[$bit\]_reg \
+      A1 $select_ex_n A2 [pin_net $unit.ex_data\[$bit\]_reg QN] \
+      B1 $select_wb_n B2 [pin_net $unit.wb_data\[$bit\]_reg QN] \
+      C1 $select_memory_n C2 $read_n($bit)]
+  }
+
+  # the addend is narrower than either field, so a field carries out exactly
+  # where its top bit falls from 1 in the forwarded word to 0 in the sum,
+  # and the sum bit is read at the EX register's input, zero for a drain
+  set count_carry [use_spare $bank nor2x1 A $base_n(23) B [pin_net $unit.ex_data\[23\]_reg D]]
+  set saturate [new_cell AND2x6_ASAP7_75t_R eco_${bank}_saturate $unit.ex_data\[23\]_reg A $count_carry B $kill_n]
+  for {set bit 0} {$bit < 24} {incr bit} {
+    insert_before $unit.ex_data\[$bit\]_reg D OR2x2_ASAP7_75t_R eco_${bank}_count_$bit A B $saturate
+  }
+
+  # cycle-sum carry of an update, on the first spare flop
+  set sum_carry [use_spare $bank nor2x1 A $base_n(63) B [pin_net $unit.ex_data\[63\]_reg D]]
+  set update_carry_n [use_spare $bank nand2x1 A $sum_carry B $kill_n]
+  set carry_next [use_spare $bank nor2x1 A $update_carry_n B [pin_net $unit.rd_valid_reg QN]]
+  set carry_n [spare_flop $bank 0 $unit.cycle_carry_q_reg $carry_next]
+
+  # sticky flag on the second spare flop, cleared by a status write
+  set clear [new_cell NOR2xp33_ASAP7_75t_R eco_${bank}_flag_clear $unit.rd_kill_reg \
+    A $write_status_n B [lindex $flag_wdata_n $bank]]
+  set flag_n [pin_net spare_${bank}_sdfhx1_1 QN]
+  set keep_n [use_spare $bank oa21x2 A1 $flag_n A2 $clear B $carry_n]
+  set reset [use_spare $bank invx1 A $resets]
+  set flag_next [use_spare $bank nor2x1 A $keep_n B $reset]
+  spare_flop $bank 1 $unit.carry_flag_reg $flag_next
+
+  # flag at status bit 2 + bank
+  set flag [use_spare $bank invx1 A $flag_n]
+  insert_before u_regs.rsp_data\[[expr {$bank + 2}]\]_reg D AO21x1_ASAP7_75t_R eco_${bank}_status B A1 $read_status A2 $flag
+}
+
+eco_finish

@@ -1,0 +1,74 @@
+include = "signoff/tre_slice.limits.toml"
+design = "designs/tre_slice_eco.json"
+
+[files]
+synth = "build/eco/tre_slice/synth.v"
+odb = "build/eco/tre_slice/final.odb"
+gds = "build/eco/tre_slice/final.gds"
+
+# placement, clock tree, outline and pins against the routed base slice
+[frozen]
+start = "build/tre_slice/route.odb"
+keep = ["ports", "placement", "clock_tree", "outline", "pins"]
+except = ["flag_wdata_in*", "g_bank*.u_bank.cycle_carry_q_reg", "g_bank*.u_bank.carry_flag_reg", "spare_*_sdfhx1_*"]
+reason = "the six write-data pin registers are new flops on the status-write register's clock leaf, and each bank's two spare flops keep their place and leaf but take the names of the carry and flag registers that they now implement"
+
+# at most 1.5% of the routed base slice's 24,335 cells added or moved
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 365
+
+[[mode]]
+name = "func"
+sdc = ["sdc/tre_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tre_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# the top's map SRAM, needed by the bench that tests the slice in place
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan, and the chains are stitched after global placement"
+
+# 600 ps outside the slice on every port, counted from the mean clock arrival
+[[timing.port]]
+name = ["upd_*", "drain_*", "reg_*", "rst_n", "scan_en", "scan_in"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["credit_return", "rsp_*", "scan_out"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.6]
+load_ff = 10
+
+# the slice's own bench, driving its ports directly
+[[extra_bench]]
+top = "tre_slice_tb"
+files = ["build/eco/src/tb/tre_slice_tb.sv"]
+plusargs = ["+test=reset", "+test=same_bucket", "+test=drains", "+test=overflow"]
+
+# the status register's write data is 16 bits at the pins; bits 7:2 clear
+# the carry flags, and bits 15:8 and 1 have no register
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "status write data bits 15:8 and 1 have no register; bit 0 clears the queue overflow and bits 7:2 the carry flags"
