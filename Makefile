@@ -191,7 +191,8 @@ clean-slice:
 	rm -rf $(SLICE)
 
 -include flow/top.mk
--include flow/handoff.mk
 -include flow/ci.mk
 -include flow/eco.mk
+-include flow/proof.mk
+-include flow/handoff.mk
 -include flow/signoff.mk

@@ -72,7 +72,8 @@ Models chapter. A row whose test or run has not been made yet says so.
        waits for core-ready.
      - ``+test=reset_alone``, ``+test=reset_minimum``,
        ``+test=reset_phase_core``, ``+test=reset_phase_apb``. Sign-off
-       crossing check not run yet.
+       crossing check of the routed top (``crossings``, passed in the whole
+       run of run 007).
    * - DR-6
      - high
      - ``rec_ready`` low during a drain fills the FIFO. Timestamp frames then
@@ -95,8 +96,9 @@ Models chapter. A row whose test or run has not been made yet says so.
        input to SRAM write is 7 cycles, the limit. Accept comes from a
        registered free count.
      - Placed timing of the slice, WNS +63.7 ps (``func``, SS, ideal
-       clocks, commit 6459258). Placed timing of the top not run yet.
-       ``+test=workload`` for the rate (one block a cycle).
+       clocks, commit 6459258). Routed timing of both levels with extracted
+       parasitics: slice +62.3 ps (run 005), top +24.4 ps (run 007), flat
+       +23.9 ps. ``+test=workload`` for the rate (one block a cycle).
    * - DR-8
      - medium
      - With the stall registered from the present counter value, a ninth
@@ -233,3 +235,56 @@ The review also corrected two budgets, and the Specification carries the
 corrected figures. The walker loop's wire from the read pins to the address
 pins is 110 to 130 um rather than 80 um, and the loop stays at about 650 ps.
 The bank loop is about 600 ps.
+
+ECO plan
+--------
+
+The ECO plan was reviewed after the RTL and the outlines were frozen, by
+working cases through ECO A, ECO B and their budgets. No failing case was
+found against ECO B's stall rule. The rows below were found and the plan was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - ECO-1
+     - medium
+     - Carry flags at ``STATUS`` bits 1 to 6 put bank 0's flag on the clear
+       sweep's busy bit. The base registers only ``reg_wdata[0]``, so no pin
+       register exists for a write 1 to clear of the flags, and the top's
+       nets to ``reg_wdata[15:1]`` were never timed because the slice views
+       gave those pins no arcs.
+     - Flags at bits 7 to 2 for read and write 1 to clear. Six new pin
+       registers for ``reg_wdata[7:2]`` on the status-write register's clock
+       leaf and scan chain, counted as added. The ECO top is timed with the
+       ECO slice's views.
+     - ECO slice bench (``+test=overflow``: status reads during the sweep
+       and after a carry, each flag cleared alone, a carry in the clearing
+       cycle). Port skew and flat timing of the ECO revision, scan shift
+       through its chains (``make own-eco-checks``).
+   * - ECO-2
+     - low
+     - A slice-bench run to both carries was put at about 210,000 issues.
+       One bucket takes at most one update a cycle, so each carry needs about
+       1,050,000 updates from zero.
+     - A unit bench of the patched bank with its memory preloaded near both
+       limits, and a formal proof of the bank pipeline on SymbiYosys with
+       z3.
+     - ``make eco-bank-bench``, ``make eco-proof`` (Verification chapter).
+   * - ECO-3
+     - low
+     - The 1.5% limits were taken from placement counts (23,636 and 48,640
+       instances). The routed top has 47,645 cells, so 720 cells added and
+       moved would pass 729 at 1.51%.
+     - The limits are counted on the routed base database that the
+       ``[frozen]`` table names, without taps and fill: 365 in the slice and
+       714 in the top.
+     - Goals on ``cells_added + cells_moved`` in ``signoff/tre_slice_eco.toml``
+       and ``signoff/tre_top_eco.toml``.
+

@@ -184,13 +184,53 @@ The block relies on the probe firmware and host software for the following:
 * The block map is written and read only while ``CTRL.ENABLE`` is 0. A map
   data access while it is 1 ends with ``apb_slverr`` and has no effect.
 
+Revisions
+---------
+
+The ECO revision has the base's outline, pins, ports, power grid, placement
+and clock tree. It differs in these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Base
+     - ECO revision
+   * - execution count of a bucket (bits 23:0)
+     - wraps
+     - holds at 0xFFFFFF
+   * - slice ``STATUS`` bits 7:2
+     - read 0, writes ignored
+     - carry flag of banks 0 to 5, set by a cycle-sum carry-out, write 1 to
+       clear
+   * - slice pins ``reg_wdata[7:2]``
+     - not read, no timing arcs
+     - captured by pin registers, with setup and hold arcs in the slice
+       views
+   * - walker stall
+     - set when any slice has fewer than 4 credits
+     - set only when a slice that the next group addresses lacks the
+       credits that the group needs
+   * - slice registers
+     - base
+     - six pin registers added, and each bank's two spare flops used as its
+       carry and flag registers
+   * - top registers
+     - base
+     - none added, the stall register's input logic replaced
+
+Host software reads and clears the carry flags through the top's slice
+register access, as for the other ``STATUS`` bits. The stall rule needs no
+software change.
+
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff`` from
-the final databases, and first rebuilds any level whose layout is out of date.
-The file ``MANIFEST`` in the same folder holds the SHA-256 sum of every view
-and is checked with ``sha256sum -c MANIFEST``.
+``make handoff`` collects the views of both revisions from the final
+databases, the base in ``build/handoff/base`` and the ECO revision in
+``build/handoff/eco``, and first rebuilds any level whose layout is out of
+date. The file ``MANIFEST`` in each folder holds the SHA-256 sum of every
+view and is checked with ``sha256sum -c MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +256,16 @@ and is checked with ``sha256sum -c MANIFEST``.
      - one file for all three corners
    * - ``tre_top_func.sdc``, ``tre_top_shift.sdc``, ``tre_slice_func.sdc``,
        ``tre_slice_shift.sdc``
-     - the flow's SDC of each level, with the mode set at its head
-     - one file per level and mode
-   * - ``tre_top.gds``
-     - the routed top with the slice layout merged in
+     - ``write_sdc`` after the flow's SDC of each level is read on the final
+       database at the slow corner
+     - one file per level and mode, plain SDC
+   * - ``tre_top.gds``, ``tre_slice.gds``
+     - the routed top with the slice layout merged in, and the slice alone
      - SRAM cells empty
+   * - ``tre_top/``, ``tre_slice/``
+     - the final database, netlist and SPEF of each level, and its timing
+       reports at SS and FF in both modes
+     - as the flow wrote them
 
 Each Liberty file holds one cell, whose arcs OpenSTA derives from the routed
 netlist, its extracted parasitics and, for the top, the slice models. Each
@@ -240,7 +285,7 @@ passes through an SRAM is an estimate.
 The models are written in ``func``, where ``scan_en`` is held at 0. Neither
 model has an arc on ``scan_en``, whose timing in ``shift`` rests on the
 block's own sign-off with the ``shift`` SDC. The unread slice inputs
-``reg_wdata[15:1]`` have no arc either.
+``reg_wdata[15:1]`` (the base) or ``reg_wdata[15:8]`` and ``reg_wdata[1]`` (the ECO revision) have no arc either.
 
 The port budgets count from the mean clock arrival at the block's registers,
 whereas the models count from the clock port. Their hold constraints and
@@ -248,14 +293,17 @@ clock-to-output delays therefore contain the insertion delay, and their setup
 constraints are negative. The chip's clock tree is expected to balance the
 block as a sink with the insertion delay of its model.
 
-Both SDCs take their mode from ``SIGNOFF_MODE`` and propagate the clocks once
-``::clock_tree_built`` is set. Each hand-off SDC sets both at its head and is
-read as it is. Both source the sign-off tool's clock-arrival helper
-(``/opt/signoff/sdc.tcl``), which refers each port budget to the register
-nearest the mean clock arrival and runs only in OpenSTA or OpenROAD. For
-another timer, OpenROAD's ``write_sdc`` writes the constraints out resolved
-once the SDC has been read on the final database, with each reference
-register named.
+The project's SDCs place each port budget against the register clock pin
+whose arrival lies nearest the mean arrival over the level's registers, with
+a helper of the sign-off tool that runs only in OpenSTA or OpenROAD. The
+hand-off SDCs are those constraints written out by ``write_sdc`` on the final
+database, so that any timer reads them. Each input and output delay is the
+budget in ps (450 for the trace input, 550 for the record stream, 4,000 for
+APB, 600 at the slice ports) with ``-reference_pin`` naming that register
+clock pin, which makes the budget count from the clock's arrival there. The
+pin was chosen at the slow corner. Other constraints are as in the flow's
+SDC: clocks, uncertainty, derates, loads, driving cells and the mode's case
+analysis on ``scan_en``.
 
 The abstract is written with each layer's obstruction widened to the layer's
 extent, and the notch is then cut out of every obstruction to leave it to the

@@ -415,6 +415,62 @@ outcome that the Interface chapter gives for it.
      - No update lost and none counted twice, with the bank's input held
        back while the buffer is full.
 
+ECO B variant
+-------------
+
+The credit model carries the ECO B stall rule under its ``ECO`` constant, and
+``make model`` runs it beside the base rule. In the variant a group waits one
+edge in the group register, where the stall register can see it, and holds
+there while the stall is asserted. The stall register is loaded high when
+core-ready is low, or when a slice's slots in the next group exceed its next
+credit count. The checks are those of the base model. A slice held by drains
+is any run of edges in which its queue releases nothing, which the
+environment already chooses freely. The cover "group sent while the other
+slice is full" reaches a group leaving for slice 1 while slice 0's queue is
+full, which the base rule forbids.
+
+The variant sends no drain or register requests. With them its checker had
+not finished after 300 s (over 810,000 states), and the stall rule does not
+reach the response bus, which the base model checks. The cover "initial
+return overlaps freed entries" is waived in the variant, because the group
+register adds an edge before the first group leaves, so the initial return
+of 12 credits has ended before any entry is freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - credit, ECO B rule
+     - 440,736
+     - 213 s
+     - no error, liveness proved, every cover reached
+
+Three fault variants of the rule are caught, each with a trace in which,
+after the sweep, two-slot groups go to one slice every cycle while its queue
+releases nothing, and a group of two finally leaves with one credit ("group
+sent without credits"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Trace
+   * - 6, stall judged on the present counters
+     - slice 1's counter falls 5, 3, 1, and the held group of two was judged
+       against the count before that edge's take
+   * - 7, stall judged on the group leaving instead of the next one
+     - slice 0 has 2 credits and a one-slot group leaves; the two-slot group
+       behind it goes out at the next edge with 1 credit
+   * - 8, one credit asked of each addressed slice instead of its slot count
+     - slice 0's counter falls 5, 3, 1, and a two-slot group is sent with 1
+       credit
+
+The rule itself gave no counterexample. The figures are from one run of
+``make model`` on two threads, which took 7 min 30 s with every variant.
+
 What the models leave out
 -------------------------
 
@@ -430,5 +486,6 @@ The models check counts and ordering, not the data path or the RTL.
   of slice 1.
 * Reset skew between the top and the slices. The credit model resets both at
   one edge. A reset inside the bank model, and reset of the APB domain.
-* The ECO A saturation and sticky carry flag, and the ECO B stall rule.
+* The ECO A saturation and sticky carry flag, which the bank proofs of the
+  Verification chapter cover instead.
 * Clock gating, scan and the APB clock crossing.

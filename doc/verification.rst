@@ -243,6 +243,67 @@ The Credit model and the Bank model of the Models chapter run under
 caught. The Models chapter gives their sizes, results and what they leave
 out.
 
+Bank proofs
+~~~~~~~~~~~
+
+``make bank-proof`` proves the base bank pipeline by k-induction at depth 8
+with SymbiYosys and z3 (``tests/cases/tre_bank_proof.sby``). The installed
+Yices is never used, because it can pass a false property on a 64-bit sum.
+One arbitrary word of the memory is watched, with arbitrary contents. Every
+other read, and any read of a word written at the same edge, returns any
+value. Checks start once the pipeline has been loaded three times from an
+arbitrary state, and a ``formalff -declockgate`` step turns the bank's gated
+flops into enabled flops on ``clk``. The proof shows that every write of the
+watched word equals its stored value plus the issuing entry's fields (the
+cycle sum modulo 2^40, the count modulo 2^24), or zero for a drain or clear,
+and that the value an update or drain reads is the newest value of the word.
+The target fails on a copy whose WB forward is not masked by the EX forward
+(two updates one and two edges ahead of a drain, with both selects set).
+
+``make eco-proof`` applies the same checks to the patched bank of the ECO
+revision, with a count that holds at 0xFFFFFF, and checks the flag edge by
+edge: 0 after a reset edge, and otherwise the carry of two edges earlier, or
+its previous value where ``flag_clear`` is low. That carry counts only
+updates that are written and whose cycle addition carries out of bit 63. The
+target fails on the unpatched bank (a count of 0xFFFFC0 plus 0x6F writes
+0x00002F) and on a copy whose flag ignores ``rd_kill`` (a clear sets it). The
+proof assumes resets of two cycles or more. With a one-cycle reset an update
+in RD during the reset is discarded but its carry still sets the flag, which
+the engine's minimum core reset of 8 cycles rules out.
+
+``make eco-bank-bench`` runs ``tests/cases/tre_bank_eco_tb.sv`` in Icarus on
+the patched bank. It preloads words at a count of 0xFFFFF0 and a cycle sum of
+2^40 - 2^21, sends back-to-back updates at distances 1 and 2 across both
+limits, and checks the drained words and the flag, including a clear on the
+edge of a carry. It passes 24 checks on the patched bank and fails 4 of 15 on
+the base bank, each a wrapped count.
+
+Neither proof covers the combining buffer's sums (the proof takes the fields
+of the entry as it issues), the slice ``STATUS`` register and its decode of
+``flag_clear``, ``scan_en`` (held at 0) or the latch inside the clock-gate
+cell, which the proof models as passing exactly the edges where its enable
+is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Task
+     - Result
+     - Time
+   * - ``make bank-proof``
+     - prove, cover, broken forward
+     - pass, pass, caught
+     - 6 s, 1 s, 2 s
+   * - ``make eco-proof``
+     - prove, cover, unpatched bank, flag without ``rd_kill``
+     - pass, pass, caught, caught
+     - 7 s, 1 s, 2 s, 3 s
+   * - ``make eco-bank-bench``
+     - patched bank, base bank
+     - 24 checks pass, 4 of 15 fail
+     -
+
 Four-state reset simulation
 ---------------------------
 
@@ -477,8 +538,8 @@ Not covered yet
 ---------------
 
 * ``TIMESTAMP_DROPS`` saturating at 65,535.
-* Wrap of the 48-bit running cycle sum and unattributed-cycles register, and
-  of the 40-bit bucket cycle sum.
+* Wrap of the 48-bit running cycle sum and unattributed-cycles register. The
+  40-bit bucket cycle sum's wrap is proved by ``make bank-proof``.
 * ``shift`` mode in the testbench, which holds ``scan_en`` at 0.
 * Updates exactly 1 and 2 cycles after a drain of their bucket at the top's
   pins (DR-2), which ``+test=same_bucket`` leaves to chance.

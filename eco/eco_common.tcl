@@ -332,8 +332,34 @@ proc eco_finish {{chains 1}} {
     error "eco: cells removed that were not swept: [join $removed { }]"
   }
 
-  detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # the router can stop on a pin of an untouched net that lost its access
+  # point next to a new cell (DRT-1231); that net's wires are taken out too
+  # and the route is run again
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $build_dir/eco_route_$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1}} message]} break
+    set handle [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {![llength $pins] || $attempt == 3} {
+      error "eco: detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+      puts "eco: $pin has no access point, [$net getName] is routed again"
+    }
+  }
   fail "routing violations after the ECO" [drt::detailed_route_num_drvs]
+  set handle [open $build_dir/eco_report.txt a]
+  foreach name [lsort -unique $rerouted] {
+    puts $handle "routed $name"
+  }
+  close $handle
   check_antennas -report_file $build_dir/eco_antennas.rpt
   fail "antenna violations after the ECO" [ant::antenna_violation_count]
   write_db $::env(ECO_OUT)

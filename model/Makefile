@@ -5,10 +5,12 @@ CC := cc
 CFLAGS := -O2 -mcx16
 TIME_LIMIT := 300
 
-MODELS := credit bank
+MODELS := credit credit_eco bank
 CREDIT_FAULTS := 1 2 3 4 5
+ECO_FAULTS := 6 7 8
 BANK_FAULTS := 1 2 3 4
-VARIANTS := $(addprefix credit_fault,$(CREDIT_FAULTS)) $(addprefix bank_fault,$(BANK_FAULTS))
+VARIANTS := $(addprefix credit_fault,$(CREDIT_FAULTS)) $(addprefix credit_eco_fault,$(ECO_FAULTS)) \
+  $(addprefix bank_fault,$(BANK_FAULTS))
 
 .PHONY: all clean
 .SECONDARY:
@@ -22,6 +24,16 @@ $(BUILD):
 # fault variants differ from their model in the FAULT constant only
 $(BUILD)/credit_fault%.m: credit.m | $(BUILD)
 	sed 's/^  FAULT : 0;/  FAULT : $*;/' $< > $@
+	grep -q '^  FAULT : $*;' $@
+
+# the ECO B stall rule is the ECO constant of the credit model
+$(BUILD)/credit_eco.m: credit.m | $(BUILD)
+	sed 's/^  ECO : 0;/  ECO : 1;/' $< > $@
+	grep -q '^  ECO : 1;' $@
+
+$(BUILD)/credit_eco_fault%.m: credit.m | $(BUILD)
+	sed 's/^  ECO : 0;/  ECO : 1;/; s/^  FAULT : 0;/  FAULT : $*;/' $< > $@
+	grep -q '^  ECO : 1;' $@
 	grep -q '^  FAULT : $*;' $@
 
 $(BUILD)/bank_fault%.m: bank.m | $(BUILD)

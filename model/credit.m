@@ -5,7 +5,13 @@ const
   --   3  stall register resets low
   --   4  initial credits returned beside freed entries, with no owed count
   --   5  a register read and a drain request sent in one cycle
+  --   6  ECO B stall judged on the present counters
+  --   7  ECO B stall judged on the group leaving at the edge, not the next one
+  --   8  ECO B stall asks one credit of each slice that the next group
+  --      addresses, not the number of its slots
   FAULT : 0;
+  -- stall rule: 0 base, 1 ECO B
+  ECO : 0;
   SLICES : 2;
   LANES : 2;
   QUEUE : 12;
@@ -32,6 +38,7 @@ var
   credits : array [slice_t] of credit_t;
   stall : boolean;
   outbound : array [slice_t] of lane_t;
+  waiting : array [slice_t] of lane_t;
   returned : array [slice_t] of boolean;
   slice : array [slice_t] of slice_state;
   drain_path : array [stage_t] of boolean;
@@ -59,6 +66,7 @@ begin
       credits[s] := 0;
     end;
     outbound[s] := 0;
+    waiting[s] := 0;
     returned[s] := false;
     slice[s].sweep := SWEEP;
     slice[s].input := 0;
@@ -87,6 +95,9 @@ begin
   reset_seen := true;
 end;
 
+-- the ECO B variant sends no drain or register requests. The stall rule does
+-- not reach the response bus, the base variant checks it, and with it the
+-- ECO B variant does not end within the time limit
 ruleset size : lane_t; first : slice_t; split : lane_t;
         leave_0 : lane_t; leave_1 : lane_t; request : request_t do
   rule "clock edge"
@@ -95,10 +106,11 @@ ruleset size : lane_t; first : slice_t; split : lane_t;
     & (size = 0 | !stall)
     & leave_0 <= slice[0].occupancy
     & leave_1 <= slice[1].occupancy
-    & (request = NO_REQUEST | core_ready())
+    & (request = NO_REQUEST | (ECO = 0 & core_ready()))
     & (request != BOTH_REQUESTS | FAULT = 5)
   ==>
   var
+    entering : array [slice_t] of lane_t;
     taken : array [slice_t] of lane_t;
     leave : array [slice_t] of lane_t;
     next_credits : array [slice_t] of 0..2*QUEUE;
@@ -109,11 +121,23 @@ ruleset size : lane_t; first : slice_t; split : lane_t;
   begin
     -- group split over one or two slices
     for s : slice_t do
-      taken[s] := 0;
+      entering[s] := 0;
     end;
     if size > 0 then
-      taken[first] := split;
-      taken[(first + 1) % SLICES] := size - split;
+      entering[first] := split;
+      entering[(first + 1) % SLICES] := size - split;
+    end;
+
+    -- with ECO B the group waits a cycle in the group register, where the
+    -- stall can see it, and holds there while stalled
+    for s : slice_t do
+      if ECO = 0 then
+        taken[s] := entering[s];
+      elsif stall then
+        taken[s] := 0;
+      else
+        taken[s] := waiting[s];
+      end;
     end;
     leave[0] := leave_0;
     leave[1] := leave_1;
@@ -131,10 +155,31 @@ ruleset size : lane_t; first : slice_t; split : lane_t;
         returned[s] := true;
       end;
     end;
-    if FAULT = 2 then
-      stall := exists s : slice_t do credits[s] < LANES end;
+    if ECO = 0 then
+      if FAULT = 2 then
+        stall := exists s : slice_t do credits[s] < LANES end;
+      else
+        stall := exists s : slice_t do next_credits[s] < LANES end;
+      end;
     else
-      stall := exists s : slice_t do next_credits[s] < LANES end;
+      for s : slice_t do
+        if stall then
+          entering[s] := waiting[s];
+        end;
+      end;
+      if FAULT = 6 then
+        stall := exists s : slice_t do entering[s] > credits[s] end;
+      elsif FAULT = 7 then
+        stall := exists s : slice_t do waiting[s] > next_credits[s] end;
+      elsif FAULT = 8 then
+        stall := exists s : slice_t do entering[s] > 0 & next_credits[s] = 0 end;
+      else
+        stall := exists s : slice_t do entering[s] > next_credits[s] end;
+      end;
+      stall := stall | !core_ready();
+      for s : slice_t do
+        waiting[s] := entering[s];
+      end;
     end;
 
     -- slices: pins, queue, crossbar, credit return
@@ -214,8 +259,12 @@ invariant "every credit accounted for after the sweep"
 
 cover "group across the slice boundary" outbound[0] > 0 & outbound[1] > 0;
 cover "queue full" slice[0].occupancy = QUEUE;
-cover "initial return overlaps freed entries" slice[0].owed > 0 & slice[0].occupancy > 0;
+-- with ECO B the first group waits an edge in the group register, so its
+-- entries leave the queue after the 12 initial credits have gone back
+cover "initial return overlaps freed entries" ECO = 1 | (slice[0].owed > 0 & slice[0].occupancy > 0);
 cover "stall with a group in flight" stall & outbound[0] > 0;
+cover "group held while stalled" ECO = 0 | (stall & waiting[0] > 0 & core_ready());
+cover "group sent while the other slice is full" ECO = 0 | (outbound[1] > 0 & slice[0].occupancy = QUEUE);
 
 liveness "every credit comes home"
   forall s : slice_t do credits[s] = QUEUE end;
