@@ -1,9 +1,9 @@
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-early ci-early-slice ci-early-top
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-function-eco ci-early ci-early-slice ci-early-top
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-function-eco ci-flow ci-early
 
 # testbench, coverage and mutants on both levels
 ci-function: ci-function-slice ci-function-top
@@ -13,6 +13,11 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/top_function
+
+# the ECO revision's benches on the patched copy of the sources
+ci-function-eco: eco-src
+	signoff run signoff/tre_slice_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/slice_eco_function
+	signoff run signoff/tre_top_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/top_eco_function
 
 # constraints and taps before routing: the slice as placed by ci-flow, the top as synthesized
 ci-early: ci-early-slice ci-early-top

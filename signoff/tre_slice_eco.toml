@@ -1,5 +1,6 @@
 include = "signoff/tre_slice.limits.toml"
 design = "designs/tre_slice_eco.json"
+name = "tre_slice-eco"
 
 [files]
 synth = "build/eco/tre_slice/synth.v"

@@ -1,5 +1,6 @@
 include = "signoff/tre_top.limits.toml"
 design = "design_eco.json"
+name = "tre_top-eco"
 
 [files]
 synth = "build/eco/tre_top/synth.v"

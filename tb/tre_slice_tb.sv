@@ -39,6 +39,7 @@ module tre_slice_tb;
   typedef enum int {
     DRAIN_LOOSE,
     DRAIN_IDLE,
+    DRAIN_SPLIT,
     DRAIN_EXACT
   } drain_mode_t;
 
@@ -278,6 +279,8 @@ module tre_slice_tb;
         if (pending[positions[i]].sampled <= request.sampled - INCLUDE_IDLE) earliest = i + 1;
       end
       if (request.mode == DRAIN_LOOSE) earliest = 0;
+      if (request.mode == DRAIN_SPLIT && latest != earliest)
+        fail($sformatf("stimulus: split drain of bucket %0d with an update %0d edges before it", index, INCLUDE_LATEST));
       if (request.mode == DRAIN_EXACT) begin
         earliest = positions.size();
         if (latest != earliest) fail($sformatf("stimulus: exact drain of bucket %0d with updates in flight", index));
@@ -785,6 +788,42 @@ module tre_slice_tb;
       note($sformatf("a drain takes updates sampled %0d or more edges before it", -boundary));
       drain_touched();
       check_counters(0, 0);
+
+      // Two updates of a bucket 1 and 2 cycles behind its drain at the pins, 2 and 1 cycles ahead of it, and
+      // 1 cycle ahead and level with it, in every bank. In the bank an update 1 cycle ahead issues 1 cycle behind
+      // the drain and one level with it 2 cycles behind, and updates 2 and 1 cycles ahead merge while the drain
+      // holds the bank and issue 1 cycle behind it, so each must add to the zero that the drain wrote.
+      // The bucket holds an older update, which the drained word must hold alone, and the two new updates must
+      // be all that is left. The two updates of a bank merge at most once.
+      for (int pair = 0; pair < 3; pair++) begin
+        int first;
+        logic [31:0] merges;
+        case (pair)
+          0: first = 1;
+          1: first = -2;
+          default: first = -1;
+        endcase
+        write_register(REG_MERGES, 16'(random32()));
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int word;
+          word = random_below(WORDS);
+          next_slot();
+          put_random_update(bank, word, chance(50));
+          quiesce();
+          for (int step = 0; step < 8; step++) begin
+            next_slot();
+            if (step == 4) void'(put_drain(bank, word, DRAIN_SPLIT));
+            if (step == 4 + first || step == 5 + first) put_random_update(bank, word, chance(50));
+          end
+          quiesce();
+          drain_touched();
+        end
+        read_value(REG_MERGES, merges);
+        if (merges > BANKS) fail($sformatf("%0d merges from %0d pairs of updates", merges, BANKS));
+        note($sformatf("updates %0d and %0d cycles from a drain of their bucket: %0d merges in %0d banks", first,
+                       first + 1, merges, BANKS));
+      end
+      check_counters(0, '1);
 
       // distances 1 to 4 while drain bursts hold the bank, so entries merge
       for (int distance = 1; distance <= 4; distance++) begin

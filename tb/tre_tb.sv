@@ -41,6 +41,14 @@ module tre_tb;
   localparam int STREAM_BLOCKS = (BANKS + 3) / 4;
   localparam int REGION_SLOW = 'h800;
   localparam int SLOW_FALLS = 28;
+  localparam int REGION_DRAINED = 'h900;
+  localparam int DRAINED_BUCKETS = 3;
+  localparam int REGION_HELD = 'hA00;
+  localparam int HELD_FALLS = 64;
+  localparam int HELD_SLICE = 2;
+  localparam int HELD_PERIOD = 16;
+  localparam int HELD_BURST = 15;
+  localparam int HELD_WINDOW = 500;
 
   // hot buckets of the same-bucket run
   localparam int HOT_BUCKET = 1 * SLICE_BUCKETS + 5 * BANKS + 3;
@@ -510,6 +518,10 @@ module tre_tb;
     int burst_shares [$];
     logic [31:0] merges_seen [SLICES];
     longint burst_merges;
+    int drained_bucket [DRAINED_BUCKETS];
+    int drained_which [$];
+    int drained_cycles [$];
+    int drained_counts [$];
 
     // packets
 
@@ -950,6 +962,45 @@ module tre_tb;
         add_record(REGION_SLOW + j, KIND_FALL, 1, random_below(16), random_below(BUCKETS), 0);
       add_record(REGION_SLOW + SLOW_FALLS, KIND_JUMP, 1, random_below(16), random_below(BUCKETS), REGION_SLOW);
       add_region(REGION_SLOW, SLOW_FALLS + 1);
+    endfunction
+
+    // one-bucket indirect blocks into buckets in rising order, which the DR-2 case feeds while the drain passes
+    function void build_drained_region();
+      int bucket;
+      int length;
+      for (int j = 0; j < DRAINED_BUCKETS; j++) begin
+        case (j)
+          0: bucket = bucket_of(0, 33, 2);
+          1: bucket = HOT_BUCKET;
+          default: bucket = bucket_of(3, 101, BANKS - 1);
+        endcase
+        length = random_range(1, 16);
+        add_record(REGION_DRAINED + j, KIND_INDIRECT, length, random_below(17 - length), bucket, 0);
+      end
+      add_region(REGION_DRAINED, DRAINED_BUCKETS);
+    endfunction
+
+    // fall-through blocks closed by a jump back, so one event walks HELD_FALLS + 1 blocks. One-bucket blocks
+    // into bank 0 of the held slice come in bursts, which that bank cannot keep up with while a drain takes one
+    // of its cycles in BANKS, and four-bucket groups for the other slices come between the bursts.
+    function void build_held_region();
+      int other;
+      int slice;
+      other = 0;
+      for (int j = 0; j < HELD_FALLS; j++) begin
+        if (j % HELD_PERIOD < HELD_BURST) begin
+          slice = HELD_SLICE;
+        end else begin
+          slice = other < HELD_SLICE ? other : other + 1;
+          other = (other + 1) % (SLICES - 1);
+        end
+        if (slice == HELD_SLICE)
+          add_record(REGION_HELD + j, KIND_FALL, 16, 0, bucket_of(slice, random_below(WORDS - 1), 0), 0);
+        else
+          add_record(REGION_HELD + j, KIND_FALL, 64, 0, bucket_of(slice, random_below(WORDS - 1), random_below(BANKS)), 0);
+      end
+      add_record(REGION_HELD + HELD_FALLS, KIND_JUMP, 64, 0, bucket_of(0, random_below(WORDS - 1), 0), REGION_HELD);
+      add_region(REGION_HELD, HELD_FALLS + 1);
     endfunction
 
     // APB master: inputs change at the falling pclk edge, outputs are sampled just before the rising one
@@ -1544,9 +1595,107 @@ module tre_tb;
       end
     endtask
 
+    // one word a cycle, each with one event and a one-block interval, into the first drained bucket that the
+    // drain has not yet passed
+    task feed_drained();
+      int current;
+      int bucket;
+      int cycles;
+      logic [RECORD_W-1:0] record;
+      traffic_busy = 1;
+      current = 0;
+      while (traffic_run) begin
+        while (current < DRAINED_BUCKETS - 1 && drain_next > drained_bucket[current]) current++;
+        if (trace_queue.size() < 4) begin
+          record = model.map_record[gen_position];
+          bucket = record_bucket(record);
+          cycles = random_below(1 << SHARE_W);
+          for (int j = 0; j < DRAINED_BUCKETS; j++) begin
+            if (bucket == drained_bucket[j]) begin
+              drained_which.push_back(j);
+              drained_cycles.push_back(cycles);
+              drained_counts.push_back(record_length(record));
+            end
+          end
+          forced_targets.push_back(REGION_DRAINED + current);
+          steady_begin();
+          steady_slot(0, 0);
+          gen_step();
+          put_cycles(cycles);
+          gen_interval = gen_trailing;
+          steady_end();
+        end
+        @(negedge clk);
+      end
+      traffic_busy = 0;
+    endtask
+
+    // DR-2. A bank that takes an update of one bucket every cycle has an update waiting when the drain of that
+    // bucket takes its issue slot, so the waiting entry issues 1 cycle behind the drain and the next arrival 2
+    // cycles behind it, whatever the drain's phase. The walker takes one block a cycle and no slice runs short
+    // of credits at one update a cycle, so one-bucket blocks into the drained bucket, one per trace word, keep
+    // that rate through the drain. The drained word must then be the sum of a first part of the bucket's updates,
+    // with some before and some after the drain.
+    task drain_distances();
+      int updates;
+      int taken;
+      logic [63:0] value;
+      logic [63:0] drained;
+
+      for (int j = 0; j < DRAINED_BUCKETS; j++)
+        drained_bucket[j] = record_bucket(model.map_record[REGION_DRAINED + j]);
+      drained_which.delete();
+      drained_cycles.delete();
+      drained_counts.delete();
+      ready_percent = 100;
+      forced_targets.delete();
+      steady_begin();
+      steady_slot(0, 0);
+      gen_sync(REGION_DRAINED, 0);
+      steady_end();
+      traffic_run = 1;
+      fork
+        feed_drained();
+      join_none
+      wait_cycles(50);
+      start_drain();
+      wait_drain(60.0);
+      stop_traffic();
+
+      for (int j = 0; j < DRAINED_BUCKETS; j++) begin
+        drained = drain_total[drained_bucket[j]];
+        value = '0;
+        updates = 0;
+        taken = drained == '0 ? 0 : -1;
+        foreach (drained_which[n]) begin
+          if (drained_which[n] != j) continue;
+          value = add_words(value, {SUM_W'(drained_cycles[n]), EXEC_W'(drained_counts[n])});
+          updates++;
+          if (taken < 0 && drained == value) taken = updates;
+        end
+        note($sformatf("DR-2: bucket %0d drained after %0d of %0d updates, one a cycle", drained_bucket[j], taken,
+                       updates));
+        if (taken < 0)
+          fail($sformatf("DR-2: bucket %0d drained as %h, which is no sum of its first updates", drained_bucket[j],
+                         drained));
+        else if (taken < 20 || updates - taken < 20)
+          fail($sformatf("stimulus: bucket %0d drained after %0d of its %0d updates, not inside the stream",
+                         drained_bucket[j], taken, updates));
+      end
+
+      steady_begin();
+      steady_slot(0, 0);
+      gen_finish();
+      steady_end();
+      settle();
+      check_counters("one update a cycle through the drain of its bucket");
+      drain_and_check("one update a cycle through the drain of its bucket, two drains against the reference");
+    endtask
+
     task test_same_bucket();
       boot();
       build_hot_region();
+      build_drained_region();
       load_map();
       gen_targets.delete();
       for (int j = 0; j < HOT_BLOCKS; j++) gen_targets.push_back(REGION_HOT + j);
@@ -1592,6 +1741,7 @@ module tre_tb;
       report_merges("same-bucket updates during a drain");
       ready_percent = 100;
       drain_and_check("two drains against the reference");
+      drain_distances();
     endtask
 
     task test_drain_backpressure();
@@ -2433,9 +2583,80 @@ module tre_tb;
       end
     endtask
 
+    // one event every gap cycles, each walking the whole chain of the held region
+    task feed_held(int gap);
+      traffic_busy = 1;
+      while (traffic_run) begin
+        if (trace_queue.size() == 0) begin
+          steady_begin();
+          steady_slot(0, 0);
+          gen_step();
+          steady_end();
+          push_idle(gap);
+        end
+        @(negedge clk);
+      end
+      traffic_busy = 0;
+    endtask
+
+    // The walk rate while a drain holds the banks of the held slice and bursts fill its queue. Events come
+    // slower than the chain needs them at one block a cycle, so the walker is never short of events, and too
+    // few to fill the event queue at a quarter of that rate. Intervals end at their 32-block limit.
+    task held_slice();
+      real start_ns;
+      real end_ns;
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      real rate;
+
+      ready_percent = 100;
+      steady_begin();
+      steady_slot(0, 0);
+      gen_sync(REGION_HELD, 0);
+      steady_end();
+      start_drain();
+      while (drain_next >= 0 && drain_next < HELD_SLICE * SLICE_BUCKETS - 4 * FRAME_BUCKETS) @(negedge clk);
+      for (int n = 0; n < 4; n++) begin
+        steady_begin();
+        steady_slot(0, 0);
+        gen_step();
+        steady_end();
+      end
+      traffic_run = 1;
+      fork
+        feed_held((HELD_FALLS + 1) * 4 / 5);
+      join_none
+      while (drain_next >= 0 && drain_next < HELD_SLICE * SLICE_BUCKETS) @(negedge clk);
+      reg_read(ADDR_BLOCKS, start_count);
+      start_ns = $realtime;
+      #(real'(HELD_WINDOW) * clk_period_ns);
+      reg_read(ADDR_BLOCKS, end_count);
+      end_ns = $realtime;
+      if (drain_next < 0 || drain_next > (HELD_SLICE + 1) * SLICE_BUCKETS - FIFO_WORDS - 2 * FRAME_BUCKETS)
+        fail($sformatf("stimulus: the drain left the held slice inside the window (next bucket %0d)", drain_next));
+      rate = real'(end_count - start_count) / ((end_ns - start_ns) / clk_period_ns);
+      figure("held_blocks_per_cycle", rate);
+      note($sformatf("held slice %0d: %0d blocks in %0.0f cycles", HELD_SLICE, end_count - start_count,
+                     (end_ns - start_ns) / clk_period_ns));
+      stop_traffic();
+      wait_drain(60.0);
+
+      // the events still queued walk a chain each
+      steady_begin();
+      steady_slot(0, 0);
+      gen_finish();
+      steady_end();
+      settle();
+      for (int i = 0; i < 40 && end_count != model.block_count; i++) reg_read(ADDR_BLOCKS, end_count);
+      check_counters("held slice");
+      drain_and_check("held slice, two drains against the reference");
+      if (model.event_overflow) fail("stimulus: the held-slice events overflowed the event queue");
+    endtask
+
     task test_credits();
       boot();
       build_slice_region();
+      build_held_region();
       load_map();
       gen_targets = '{REGION_SLICE};
       gen_taken_percent = 40;
@@ -2466,6 +2687,7 @@ module tre_tb;
       settle();
       check_counters("one slice during a long drain");
       drain_and_check("two drains against the reference");
+      held_slice();
     endtask
 
   endclass
@@ -2585,3 +2807,4 @@ module tre_tb;
   end
 
 endmodule
+
