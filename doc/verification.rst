@@ -140,10 +140,11 @@ queue behind a full value queue.
 Slice bench
 -----------
 
-The slice's sign-off configuration tests each slice in place, through the
-``+test=workload`` run of the top-level testbench, and with a bench of its own
-(``tb/tre_slice_tb.sv``) that drives ``tre_slice`` at its pins beyond what the
-top ever sends. It runs as a further bench of that configuration.
+The slice's own bench (``tb/tre_slice_tb.sv``) is the design bench of the
+slice's sign-off configuration. It drives ``tre_slice`` at its pins cycle by
+cycle, beyond what the top ever sends. The top-level testbench tests every
+slice in place in the top's configuration. In the ECO revision the same bench
+gains the carry flags (below).
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,9 @@ top ever sends. It runs as a further bench of that configuration.
        and a group and a register read at the first credit
    * - ``+test=same_bucket``
      - updates of one word at distances 1 to 4, two words of a bank
-       interleaved, updates around a drain of their bucket (DR-2), and
+       interleaved, updates around a drain of their bucket (DR-2), pairs of
+       updates at -2/-1, -1/0 and +1/+2 cycles around a drain of their bucket
+       in every bank with the drained and remaining words exact, and
        distances 1 to 4 while drain bursts hold the bank
    * - ``+test=drains``
      - a drain of every bank every cycle while near-full shares arrive, so
@@ -167,12 +170,23 @@ top ever sends. It runs as a further bench of that configuration.
        the updates counter against the groups that fit, and the status flag
        cleared by a write of 1
 
+In the ECO revision ``+test=overflow`` also drives 1,048,577 updates of the
+largest size into nine words at the pins (2.36 million cycles, 5.5 s in
+Verilator), which leaves each word's cycle sum at all ones with its count
+held at 0xFFFFFF. It then checks that count-only saturation and a drain at
+the limits set no flag, that the flag is first read 4 cycles after a lone
+carry, carries in all six banks (``STATUS`` reads 0xFC, each word drained
+exact), a write of 0xFF03 that changes no flag, each flag cleared alone, a
+clear that meets its carry (the flag stays set) and one a cycle later (it
+clears), and a reset with flags set. It fails on copies of the RTL where the
+clear wins over the carry, where ``rd_kill`` does not mask the carry, without
+the count saturation, and where one clear hits every bank.
+
 Coverage and mutants
 --------------------
 
-The slice's figures count its own bench (``+test=reset``,
-``+test=same_bucket``, ``+test=drains`` and ``+test=overflow``) together with
-the top-level ``+test=workload`` run, in which each slice is tested in place.
+Each level's figures count its own design bench, which is also what a
+release counts.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +204,7 @@ the top-level ``+test=workload`` run, in which each slice is tested in place.
    * - ``tre_slice``
      - 100%
      - 100%
-     - 29 of 30
+     - 27 of 30
      - 19 of 20
 
 One further mutant of the top was proved equivalent and replaced in the draw.
@@ -198,7 +212,8 @@ The merge guard of the combining buffer never acts in traffic that the top can
 send, but the slice's ``+test=drains`` makes it act in every entry of every
 bank, because the slice ports allow a drain of one bank in every cycle.
 
-No test at the level's ports can catch the survivors below.
+The survivors are listed below. Those with a reason can't be caught by any
+test at the level's ports. Two of the slice's have no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +244,15 @@ No test at the level's ports can catch the survivors below.
        pins. Only a read of the same word at the edge of the original write
        could see the difference. The macro returns unknown data for that read
        in both cases, and the bank replaces it by the WB forward.
+   * - bit 2 of the arriving word stuck at 0 in the combining buffer's match
+     - slice
+     - Not caught yet. It needs a waiting entry whose word differs from an
+       arriving update's in bit 2 alone while the entry is still waiting,
+       which no run builds. No reason has been found that it can't be
+       caught.
+   * - bit 0 of a bank's slot release inverted
+     - slice
+     - Not caught yet and not analysed.
    * - bit 6 of the sweep timer's next value inverted (control)
      - slice
      - Equivalent. The timer then holds n at odd counts and n xor 64 at even
@@ -541,13 +565,18 @@ Not covered yet
 * Wrap of the 48-bit running cycle sum and unattributed-cycles register. The
   40-bit bucket cycle sum's wrap is proved by ``make bank-proof``.
 * ``shift`` mode in the testbench, which holds ``scan_en`` at 0.
-* Updates exactly 1 and 2 cycles after a drain of their bucket at the top's
-  pins (DR-2), which ``+test=same_bucket`` leaves to chance.
+* At the top's pins, updates 1 and 2 cycles after a drain of their bucket
+  (DR-2) are arranged by the stated rates (one update a cycle into each of
+  three buckets through the drain) and checked by the drained words, but the
+  distances themselves are confirmed only at the slice's pins, where the
+  slice bench places them cycle by cycle.
+* ECO B's benefit. With one slice held by drains and same-bank traffic,
+  ``FIGURE held_blocks_per_cycle`` is 0.9474 in the base and 0.9544 in the
+  ECO revision. No bench case was found whose rate the base misses and the
+  ECO revision meets, because while the held slice is saturated its banks set
+  the rate in both revisions. The rule itself is checked by the credit
+  model's ECO B variant and by equivalence with the patched RTL.
 * The time from a core reset to core-ready, to the cycle.
-* The release bar on mutants counts only the design's own bench. The slice
-  is tested in place by the top's ``+test=workload`` run, which alone catches
-  25 of the slice's 30 mutants (83.3%) against a bar of 85%. The slice
-  testbench catches the rest but counts only as an extra bench.
 
 The unit benches in ``tb/unit`` are not part of the sign-off runs, and this
 plan does not rely on them.

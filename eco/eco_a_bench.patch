@@ -64,47 +64,37 @@
            left -= count;
 --- a/tb/tre_slice_tb.sv
 +++ b/tb/tre_slice_tb.sv
-@@ -1,5 +1,27 @@
- `timescale 1ns / 1ps
- 
-+// the bucket SRAMs, reached through tre_slice_sram, which is bound to the SRAM model
-+package tre_slice_sram_pkg;
-+
-+  typedef struct {
-+    int bank;
-+    int word;
-+    logic [63:0] value;
-+  } preload_t;
-+
-+  string bank_paths [int];
-+  string bad_paths [$];
-+
-+  // words to write, taken by the instance of their bank at each event
-+  preload_t preloads [$];
-+  event preload_now;
-+  int preloads_done = 0;
-+
-+  // time of the last write of each word, by bank * 128 + word
-+  real written_at [int];
-+
-+endpackage
-+
- module tre_slice_tb;
- 
-   import tre_pkg::*;
-@@ -13,6 +35,11 @@
+@@ -13,6 +13,11 @@
    localparam int REG_CONFIG = 3;
    localparam logic [31:0] STATUS_OVERFLOW = 32'h1;
    localparam logic [31:0] STATUS_SWEEP = 32'h2;
 +  localparam logic [31:0] STATUS_CARRY = 32'hFC;
 +
-+  // bucket words just short of both limits
-+  localparam logic [SUM_W-1:0] SUM_NEAR = {{(SUM_W - 21){1'b1}}, 21'b0};
-+  localparam logic [EXEC_W-1:0] COUNT_NEAR = 24'hFFFFF0;
++  // (2^20 - 1)(2^20 + 1) = 2^40 - 1, so this many maximum shares leave a cycle sum at all ones, and their
++  // counts of 16 hold the count at its maximum
++  localparam int CHARGE_UPDATES = (1 << SHARE_W) + 1;
  
    localparam int RESET_CYCLES = 8;
    localparam int SWEEP_CYCLES = WORDS;
-@@ -231,6 +258,7 @@
+@@ -21,6 +26,9 @@
+   localparam int ERROR_LIMIT = 20;
+   localparam int WATCHDOG_CYCLES = 40000;
+ 
++  // the carry cases of +test=overflow charge nine words through the ports, about 2.4 million cycles
++  localparam int CARRY_WATCHDOG_CYCLES = 3000000;
++
+   // a response is at the pins RSP_LATENCY cycles after its request was, so it loads RSP_LATENCY - 1 edges after
+   // the edge that samples the request
+   localparam int RESPONSE_SLOTS = RSP_LATENCY;
+@@ -127,6 +135,7 @@
+   string test_name;
+   int seed;
+   int errors;
++  int watchdog_cycles;
+   bit finished;
+   logic [31:0] rng_state;
+ 
+@@ -231,6 +240,7 @@
        logic [EXEC_W-1:0] executions;
        sum = value[DATA_W-1:EXEC_W] + SUM_W'(cycles);
        executions = value[EXEC_W-1:0] + EXEC_W'(count);
@@ -112,7 +102,7 @@
        return {sum, executions};
      endfunction
  
-@@ -1110,6 +1138,212 @@
+@@ -1110,6 +1120,229 @@
        read_expect(REG_STATUS, '0);
        check_counters(0, 0);
        note("reset clears the overflow flag and the counters");
@@ -121,63 +111,74 @@
 +
 +    // carry flags
 +
-+    function bit sum_carries(logic [DATA_W-1:0] value, logic [SHARE_W-1:0] cycles);
-+      logic [SUM_W:0] sum;
-+      sum = {1'b0, value[DATA_W-1:EXEC_W]} + (SUM_W + 1)'(cycles);
-+      return sum[SUM_W];
++    function logic [31:0] flag_of(int bank);
++      return 32'h4 << bank;
 +    endfunction
 +
-+    // The flags that the pending updates set, in the order that the banks take them. The result is kept in
-+    // the class, because Verilator 5.046 returns the constant that a variable held before the loop that
-+    // wrote it.
-+    logic [31:0] carries_found;
-+
-+    function void find_carries();
-+      logic [DATA_W-1:0] value [int];
-+      carries_found = '0;
-+      foreach (pending[i]) begin
-+        int index;
-+        index = pending[i].index;
-+        if (!value.exists(index)) value[index] = settled[index];
-+        if (sum_carries(value[index], pending[i].cycles)) carries_found[2 + index / WORDS] = 1;
-+        value[index] = add_update(value[index], pending[i].cycles, pending[i].count);
++    // an update of a word that nothing drains before the slice is quiet, so the model adds it at once
++    function void put_settled(int bank, int word, logic [SHARE_W-1:0] cycles, logic [COUNT_W-1:0] count);
++      int lane;
++      if (free_lanes() == 0 || banks_busy[bank] || credits() < 1) begin
++        fail($sformatf("stimulus: no lane or credit for bank %0d", bank));
++        return;
 +      end
++      lane = 0;
++      while (lane_busy[lane]) lane++;
++      lane_busy[lane] = 1;
++      banks_busy[bank] = 1;
++      next_upd_valid[lane] = 1'b1;
++      next_upd_bank[lane*BANK_W+:BANK_W] = BANK_W'(bank);
++      next_upd_word[lane*WORD_W+:WORD_W] = WORD_W'(word);
++      next_upd_cycles[lane*SHARE_W+:SHARE_W] = cycles;
++      next_upd_count[lane*COUNT_W+:COUNT_W] = count;
++      settled[bucket(bank, word)] = add_update(settled[bucket(bank, word)], cycles, count);
++      taken++;
++      updates_since_clear++;
 +    endfunction
 +
-+    // bank memories are written only while the bank is idle, between clock edges
-+    task preload(int bank, int word, logic [DATA_W-1:0] value);
-+      int done;
-+      done = tre_slice_sram_pkg::preloads_done;
-+      tre_slice_sram_pkg::preloads.push_back('{bank: bank, word: word, value: value});
-+      ->tre_slice_sram_pkg::preload_now;
-+      #(clk_period_ns / 16.0);
-+      tre_slice_sram_pkg::preloads.delete();
-+      if (tre_slice_sram_pkg::preloads_done != done + 1)
-+        fail($sformatf("bench: the preload of bank %0d word %0d reached %0d SRAMs", bank, word,
-+                       tre_slice_sram_pkg::preloads_done - done));
-+      settled[bucket(bank, word)] = value;
-+      touched[bucket(bank, word)] = 1;
-+    endtask
++    // charged words, one or two a bank
++    int charge_word [BANKS][2];
++    int charge_words [BANKS];
 +
-+    function bit sram_paths_found();
-+      if (tre_slice_sram_pkg::bank_paths.size() == BANKS && tre_slice_sram_pkg::bad_paths.size() == 0) return 1;
-+      fail($sformatf("bench: %0d bank SRAMs found, expected %0d", tre_slice_sram_pkg::bank_paths.size(), BANKS));
-+      foreach (tre_slice_sram_pkg::bad_paths[i]) fail({"bench: SRAM path without a bank: ", tre_slice_sram_pkg::bad_paths[i]});
-+      return 0;
-+    endfunction
-+
-+    // Near-full shares from words just short of both limits, with updates one and two cycles apart in every
-+    // bank, so that the cycle sum carries through forwarding and the count saturates. Banks 0 to 3 share the
-+    // lanes first, then banks 4 and 5.
-+    task carry_every_bank(int first_word);
-+      int steps [4] = '{0, 1, 3, 5};
-+      for (int half = 0; half < 2; half++) begin
-+        for (int bank = 4 * half; bank < 4 * half + 4 && bank < BANKS; bank++)
-+          preload(bank, (first_word + bank) % WORDS, {SUM_NEAR, COUNT_NEAR});
-+        for (int step = 0; step < 6; step++) begin
-+          next_slot();
-+          for (int bank = 4 * half; bank < 4 * half + 4 && bank < BANKS; bank++)
-+            if (step inside {steps}) put_update(bank, (first_word + bank) % WORDS, random_share(1), random_count(1));
++    // Every lane takes a maximum update in every cycle that a credit allows, given to the banks with the most
++    // updates still to take, so that the banks with two words and those with one finish together.
++    task charge_all();
++      int left [BANKS][2];
++      int waiting;
++      int total;
++      foreach (left[bank, k]) left[bank][k] = k < charge_words[bank] ? CHARGE_UPDATES : 0;
++      waiting = 0;
++      total = 0;
++      foreach (left[bank, k]) total += left[bank][k];
++      while (total > 0) begin
++        bit picked [BANKS];
++        next_slot();
++        if (credits() == 0) begin
++          if (++waiting > QUIET_LIMIT) begin
++            fail($sformatf("no credit for %0d cycles while charging, %0d updates still to send", QUIET_LIMIT, total));
++            return;
++          end
++          continue;
++        end
++        waiting = 0;
++        foreach (picked[bank]) picked[bank] = 0;
++        for (int lane = 0; lane < LANES && credits() > 0; lane++) begin
++          int best;
++          best = -1;
++          for (int bank = 0; bank < BANKS; bank++)
++            if (!picked[bank] && left[bank][0] + left[bank][1] > 0 &&
++                (best < 0 || left[bank][0] + left[bank][1] > left[best][0] + left[best][1]))
++              best = bank;
++          if (best < 0) break;
++          picked[best] = 1;
++          if (left[best][0] >= left[best][1]) begin
++            put_settled(best, charge_word[best][0], {SHARE_W{1'b1}}, COUNT_W'(16));
++            left[best][0]--;
++          end else begin
++            put_settled(best, charge_word[best][1], {SHARE_W{1'b1}}, COUNT_W'(16));
++            left[best][1]--;
++          end
++          total--;
 +        end
 +      end
 +    endtask
@@ -187,129 +188,135 @@
 +      read_expect(REG_STATUS, expected);
 +    endtask
 +
-+    // The clearing write is moved across the carry one cycle at a time. The flag is taken to rise at the edge
-+    // that writes the carrying sum to the SRAM (two edges after the EX edge), and a register write to act at
-+    // the edge after its pin register. A write whose clear meets the carry at that edge leaves the flag set,
-+    // and one a cycle later clears it.
-+    task carry_in_clearing_cycle(int bank);
-+      int word;
-+      int write_edge;
-+      int offset_low;
-+      int offset_high;
-+      int set_below;
-+      int ticket [int];
-+      real sampled;
-+      logic [31:0] value;
-+
-+      word = 3 + bank;
-+      write_edge = -1;
-+      set_below = -100;
-+      for (int offset = -2; offset <= 12; offset++) begin
-+        quiesce();
-+        clear_flags(16'hFFFF, '0);
-+        preload(bank, word, {{SUM_W{1'b1}}, 24'h000100});
-+        next_slot();
-+        put_update(bank, word, 1, 1);
-+        sampled = $realtime + clk_period_ns / 2.0;
-+        if (offset < 0) begin
-+          // without a clear, reads every cycle after the update find where the flag rises
-+          ticket.delete();
-+          for (int i = 1; i <= 12; i++) begin
-+            next_slot();
-+            ticket[i] = put_read(REG_STATUS, '0, '1);
-+          end
-+          idle(RESPONSE_SLOTS + 1);
-+          if (!tre_slice_sram_pkg::written_at.exists(bank * WORDS + word)) begin
-+            fail("bench: the carrying update was never written to its SRAM");
-+            return;
-+          end
-+          write_edge = int'((tre_slice_sram_pkg::written_at[bank * WORDS + word] - sampled) / clk_period_ns);
-+          foreach (ticket[i]) begin
-+            value = read_data.exists(ticket[i]) ? read_data[ticket[i]] : 'x;
-+            // a read that reaches the pins three cycles or more after the write reads the flag
-+            if (i >= write_edge + 3 && value !== (32'h4 << bank))
-+              fail($sformatf("STATUS %h in a read %0d cycles after the carrying update, %0d after its write", value, i,
-+                             i - write_edge));
-+          end
-+          drain_touched();
-+          continue;
-+        end
-+        for (int i = 0; i <= 12; i++) begin
-+          if (i == offset) put_write(REG_STATUS, 16'h4 << bank);
-+          if (i < 12) next_slot();
-+        end
-+        idle(4);
-+        read_value(REG_STATUS, value);
-+        if (value === (32'h4 << bank)) begin
-+          if (set_below != offset - 1 && offset != 0)
-+            fail($sformatf("carry flag set after a clear %0d cycles behind the update, but not after one at %0d", offset,
-+                           offset - 1));
-+          set_below = offset;
-+        end else if (value !== '0) begin
-+          fail($sformatf("STATUS %h after a clear %0d cycles behind a carry", value, offset));
-+        end
-+        drain_touched();
-+      end
-+      note($sformatf("bank %0d: carry written %0d edges after the update was sampled, flag kept by clears up to %0d cycles behind it",
-+                     bank, write_edge, set_below));
-+      if (write_edge < 0 || set_below != write_edge - 1)
-+        fail($sformatf("a clear meeting the carry at its edge (%0d cycles behind the update) must leave the flag set, and one a cycle later clear it; the last clear that kept it was %0d",
-+                       write_edge - 1, set_below));
-+    endtask
-+
 +    task carry_flags();
-+      if (!sram_paths_found()) return;
++      int first_word;
++      int measured;
++      int kept;
++      int cleared;
++      int drained;
++      int other_word;
++      int first_seen;
++      int ticket [int];
++      logic [31:0] value;
++      logic [31:0] flags;
++      logic [31:0] expected;
++
 +      reset_slice(RESET_CYCLES, 0);
 +      wait_credits();
 +      read_expect(REG_STATUS, '0);
 +
-+      // a carry in every bank, with exact words by drain
-+      carry_every_bank(random_below(WORDS));
-+      find_carries();
-+      if (carries_found != STATUS_CARRY)
-+        fail($sformatf("stimulus: carries expected in banks %b only", carries_found[7:2]));
++      // one word in every bank and a second in three of them, all left one update short of a carry
++      first_word = random_below(WORDS);
++      kept = random_below(BANKS);
++      cleared = (kept + 1 + random_below(BANKS - 1)) % BANKS;
++      drained = 0;
++      while (drained == kept || drained == cleared) drained++;
++      measured = drained;
++      foreach (charge_words[bank]) begin
++        charge_word[bank][0] = (first_word + bank) % WORDS;
++        charge_word[bank][1] = (first_word + 64 + bank) % WORDS;
++        charge_words[bank] = bank == kept || bank == cleared || bank == drained ? 2 : 1;
++      end
++      charge_all();
++      quiesce();
++      foreach (charge_words[bank])
++        for (int k = 0; k < charge_words[bank]; k++)
++          if (settled[bucket(bank, charge_word[bank][k])] !== '1)
++            fail($sformatf("stimulus: bank %0d word %0d charged to %h", bank, charge_word[bank][k],
++                           settled[bucket(bank, charge_word[bank][k])]));
++      read_expect(REG_STATUS, '0);
++      note($sformatf("%0d words with counts held at 0x%h and cycle sums at all ones, no flag set",
++                     BANKS + 3, {EXEC_W{1'b1}}));
++
++      // a drain of a word at both limits, with a maximum share of another word waiting behind it
++      other_word = (first_word + 32) % WORDS;
++      next_slot();
++      put_update(drained, other_word, {SHARE_W{1'b1}}, COUNT_W'(16));
++      for (int step = 0; step < 6; step++) begin
++        next_slot();
++        if (step == 2) void'(put_drain(drained, charge_word[drained][1], DRAIN_EXACT));
++        else void'(put_drain(drained, (first_word + 40 + step) % WORDS, DRAIN_LOOSE));
++      end
++      quiesce();
++      read_expect(REG_STATUS, '0);
++      drain_touched();
++      read_expect(REG_STATUS, '0);
++      note("a drain of a word at both limits sets no flag");
++
++      // STATUS in every cycle after a lone carrying update gives the first read that sees the flag
++      next_slot();
++      put_settled(measured, charge_word[measured][0], random_share(1), random_count(1));
++      for (int i = 1; i <= 12; i++) begin
++        next_slot();
++        ticket[i] = put_read(REG_STATUS, '0, '1);
++      end
++      idle(RESPONSE_SLOTS + 1);
++      first_seen = -1;
++      for (int i = 1; i <= 12; i++) begin
++        value = read_data.exists(ticket[i]) ? read_data[ticket[i]] : 'x;
++        if (first_seen < 0 && value === flag_of(measured)) first_seen = i;
++        else if (value !== (first_seen < 0 ? 32'h0 : flag_of(measured)))
++          fail($sformatf("STATUS %h in a read %0d cycles after a carry in bank %0d", value, i, measured));
++      end
++      if (first_seen < 0) begin
++        fail($sformatf("no STATUS read within 12 cycles saw the carry in bank %0d", measured));
++        return;
++      end
++
++      // the other banks carry together
++      next_slot();
++      for (int bank = 0; bank < BANKS; bank++) begin
++        if (bank == measured) continue;
++        if (free_lanes() == 0) next_slot();
++        put_settled(bank, charge_word[bank][0], random_share(1), random_count(1));
++      end
 +      quiesce();
 +      read_expect(REG_STATUS, STATUS_CARRY);
++      foreach (charge_words[bank]) touched[bucket(bank, charge_word[bank][0])] = 1;
 +      drain_touched();
 +      read_expect(REG_STATUS, STATUS_CARRY);
-+      note("cycle-sum carries in every bank, counts held at their maximum");
++      note("cycle-sum carries in every bank, exact words after them with the counts held");
 +
 +      // each flag cleared alone, and writes of 0 to a flag leave it
-+      for (int bank = 0; bank < BANKS; bank++) begin
-+        clear_flags(16'hFF00 | (16'h4 << bank), STATUS_CARRY & ~(32'h4 << bank));
-+        carry_every_bank(random_below(WORDS));
-+        quiesce();
-+        drain_touched();
-+        read_expect(REG_STATUS, STATUS_CARRY);
-+      end
 +      clear_flags(16'hFF03, STATUS_CARRY);
-+      clear_flags(16'hFFFF, '0);
-+      note("each carry flag cleared alone while the others stay set");
-+
-+      // drains never set a flag, and a count that saturates alone leaves it clear
-+      for (int bank = 0; bank < BANKS; bank++) preload(bank, 100 + bank, '1);
-+      drain_touched();
++      flags = STATUS_CARRY;
 +      for (int bank = 0; bank < BANKS; bank++) begin
-+        preload(bank, 90 + bank, {SUM_W'(1000), 24'hFFFFF8});
-+        next_slot();
-+        put_update(bank, 90 + bank, random_share(1), 16);
-+        next_slot();
-+        put_update(bank, 90 + bank, random_share(1), 16);
++        flags = flags & ~flag_of(bank);
++        clear_flags(16'hFF00 | 16'(flag_of(bank)), flags);
 +      end
-+      quiesce();
-+      read_expect(REG_STATUS, '0);
++      note("each carry flag cleared alone while the later ones stay set");
++
++      // A clear that acts at the edge where the flag rises leaves it set, and one a cycle later clears it.
++      // From the read timing, the clear written one cycle after the first read that sees the flag acts at
++      // that edge.
++      next_slot();
++      put_settled(kept, charge_word[kept][1], random_share(1), random_count(1));
++      for (int i = 1; i <= first_seen + 3; i++) begin
++        next_slot();
++        if (i == first_seen + 1) put_write(REG_STATUS, 16'(flag_of(kept)));
++      end
++      idle(RESPONSE_SLOTS);
++      read_expect(REG_STATUS, flag_of(kept));
++
++      // the flag that the later clear takes is seen by exactly one read
++      next_slot();
++      put_settled(cleared, charge_word[cleared][1], random_share(1), random_count(1));
++      for (int i = 1; i <= first_seen + 3; i++) begin
++        next_slot();
++        expected = flag_of(kept) | (i == first_seen ? flag_of(cleared) : 32'h0);
++        if (i == first_seen + 2) put_write(REG_STATUS, 16'(flag_of(cleared)));
++        else if (i >= first_seen - 1) void'(put_read(REG_STATUS, expected, expected));
++      end
++      idle(RESPONSE_SLOTS);
++      read_expect(REG_STATUS, flag_of(kept));
++      touched[bucket(kept, charge_word[kept][1])] = 1;
++      touched[bucket(cleared, charge_word[cleared][1])] = 1;
 +      drain_touched();
-+      read_expect(REG_STATUS, '0);
-+      note("drains and count saturation leave the flags clear");
++      note($sformatf("flag first read %0d cycles after the carrying update, kept by a clear %0d cycles after it",
++                     first_seen, first_seen + 1));
 +
-+      carry_in_clearing_cycle(random_below(BANKS));
-+
-+      // reset clears the flags, and the sweep over words at both limits sets none
-+      carry_every_bank(random_below(WORDS));
-+      quiesce();
-+      read_expect(REG_STATUS, STATUS_CARRY);
-+      for (int bank = 0; bank < BANKS; bank++)
-+        for (int word = 0; word < WORDS; word += 9) preload(bank, word, '1);
++      // reset clears the flags, and STATUS shows only the sweep until it ends
++      read_expect(REG_STATUS, flag_of(kept));
 +      reset_slice(RESET_CYCLES, 0);
 +      idle(8);
 +      for (int i = 0; i < 10; i++) begin
@@ -325,60 +332,25 @@
      endtask
  
    endclass
-@@ -1198,3 +1432,53 @@
-   end
+@@ -1173,6 +1406,7 @@
+     if (rng_state == 0) rng_state = 1;
+     runs.idle_inputs();
+     $display("run %s: seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns);
++    watchdog_cycles = test_name == "overflow" ? CARRY_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
  
- endmodule
-+
-+// Bound to the SRAM model, whose instances keep their names in the RTL and in the netlists, where the bank
-+// logic around them does not. The bank comes from the generate index in the instance path.
-+module tre_slice_sram (
-+  input logic        wclk,
-+  input logic        wen_in,
-+  input logic [6:0]  waddr_in
-+);
-+
-+  int bank = -1;
-+
-+  initial begin
-+    string path;
-+    int position;
-+    path = $sformatf("%m");
-+    position = -1;
-+    for (int i = 0; i + 5 < path.len(); i++)
-+      if (path.substr(i, i + 4) == "bank[" && path[i + 5] >= "0" && path[i + 5] <= "9") position = i + 5;
-+    if (position >= 0) begin
-+      bank = 0;
-+      while (position < path.len() && path[position] >= "0" && path[position] <= "9") begin
-+        bank = 10 * bank + int'(path[position] - "0");
-+        position++;
-+      end
-+    end
-+    if (bank < 0 || tre_slice_sram_pkg::bank_paths.exists(bank)) tre_slice_sram_pkg::bad_paths.push_back(path);
-+    else tre_slice_sram_pkg::bank_paths[bank] = path;
-+  end
-+
-+  always @(tre_slice_sram_pkg::preload_now) begin
-+    foreach (tre_slice_sram_pkg::preloads[i]) begin
-+      if (tre_slice_sram_pkg::preloads[i].bank == bank) begin
-+        fakeregfile_128x64.memory[tre_slice_sram_pkg::preloads[i].word] = tre_slice_sram_pkg::preloads[i].value;
-+        tre_slice_sram_pkg::preloads_done++;
-+      end
-+    end
-+  end
-+
-+  always @(posedge wclk) begin
-+    if (bank >= 0 && wen_in === 1'b1 && !$isunknown(waddr_in))
-+      tre_slice_sram_pkg::written_at[bank * 128 + int'(waddr_in)] = $realtime;
-+  end
-+
-+endmodule
-+
-+bind fakeregfile_128x64 tre_slice_sram u_slice_sram (
-+  .wclk     (wclk),
-+  .wen_in   (wen_in),
-+  .waddr_in (waddr_in)
-+);
+     fork
+       forever begin
+@@ -1180,8 +1414,8 @@
+         clk = ~clk;
+       end
+       begin
+-        #(real'(WATCHDOG_CYCLES) * clk_period_ns);
+-        runs.fail($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
++        #(real'(watchdog_cycles) * clk_period_ns);
++        runs.fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+         runs.finish_run();
+       end
+     join_none
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
 @@ -1234,7 +1234,8 @@

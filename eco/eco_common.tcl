@@ -337,7 +337,8 @@ proc eco_finish {{chains 1}} {
   # and the route is run again
   for {set attempt 1} {1} {incr attempt} {
     set route_log $build_dir/eco_route_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1}} message]} break
+    set route [list detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+    if {![catch {tee -file $route_log $route} message]} break
     set handle [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
     close $handle

@@ -6,6 +6,11 @@ synth = "build/tre_slice/synth.v"
 odb = "build/tre_slice/final.odb"
 gds = "build/tre_slice/final.gds"
 
+# activity for power from the run that drains a bank every cycle while
+# near-full shares arrive in every bank
+[power]
+workload = "test=drains"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/tre_slice.sdc"]
@@ -17,11 +22,6 @@ sdc = ["sdc/tre_slice.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-
-# the top's map SRAM, needed by the bench that tests the slice in place
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -46,12 +46,6 @@ name = ["credit_return", "rsp_*", "scan_out"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.6]
 load_ff = 10
-
-# the slice's own bench, driving its ports directly
-[[extra_bench]]
-top = "tre_slice_tb"
-files = ["tb/tre_slice_tb.sv"]
-plusargs = ["+test=reset", "+test=same_bucket", "+test=drains", "+test=overflow"]
 
 # the status register's write data is 16 bits at the pins, and the base design
 # writes only bit 0 (the queue-overflow clear); the other bits are kept for

@@ -20,6 +20,11 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 365
 
+# activity for power from the run that drains a bank every cycle while
+# near-full shares arrive in every bank
+[power]
+workload = "test=drains"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/tre_slice.sdc"]
@@ -31,11 +36,6 @@ sdc = ["sdc/tre_slice.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-
-# the top's map SRAM, needed by the bench that tests the slice in place
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -60,12 +60,6 @@ name = ["credit_return", "rsp_*", "scan_out"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.6]
 load_ff = 10
-
-# the slice's own bench, driving its ports directly
-[[extra_bench]]
-top = "tre_slice_tb"
-files = ["build/eco/src/tb/tre_slice_tb.sv"]
-plusargs = ["+test=reset", "+test=same_bucket", "+test=drains", "+test=overflow"]
 
 # the status register's write data is 16 bits at the pins; bits 7:2 clear
 # the carry flags, and bits 15:8 and 1 have no register
