@@ -6,6 +6,7 @@ read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $global_route_layers -] -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 eco_begin
 

@@ -5,6 +5,7 @@ read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_layer_parasitics
+set_routing_layers -signal [join $top_signal_layers -] -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 eco_begin
 

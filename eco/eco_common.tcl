@@ -212,11 +212,19 @@ proc cell_states {} {
   return $states
 }
 
-proc net_states {} {
+# each net's pins, with renamed cells under their former names
+proc net_states {{renamed {}}} {
   set states {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $renamed $name]} {
+        set name [dict get $renamed $name]
+      }
+      lappend pins [list $name [[$iterm getMTerm] getName]]
+    }
     lappend pins {*}[lmap bterm [$net getBTerms] {list PIN [$bterm getName]}]
     dict set states [$net getName] [lsort $pins]
   }
@@ -292,7 +300,7 @@ proc eco_finish {{chains 1}} {
 
   # nets whose pins changed lose their wires, new nets have none
   set changed {}
-  dict for {name pins} [net_states] {
+  dict for {name pins} [net_states $::eco_renamed] {
     if {![dict exists $::eco_nets_before $name] || [dict get $::eco_nets_before $name] ne $pins} {
       lappend changed $name
       set wire [[$block findNet $name] getWire]
