@@ -749,7 +749,10 @@ The flag of bank k is set at the edge that writes the update's word, one edge
 after its EX edge, and a read of ``STATUS`` that is on the slice pins in cycle
 c returns the flags as they are after the edge that ends cycle c + 2. An
 update that is on the pins in cycle u and meets no contention is therefore
-seen by a read in cycle u + 4 or later.
+seen by a read in cycle u + 4 or later. A write of ``STATUS`` that is on the
+pins in cycle w clears at the edge that ends cycle w + 1, so it meets the
+carry of an uncontended update that was on the pins in cycle w - 5, and the
+flag then stays set.
 
 The slice ``STATUS`` register becomes:
 

@@ -341,27 +341,48 @@ proc eco_finish {{chains 1}} {
   }
 
   # the router can stop on a pin of an untouched net that lost its access
-  # point next to a new cell (DRT-1231); that net's wires are taken out too
-  # and the route is run again
+  # point next to a new cell (DRT-1231), and it can leave markers on old
+  # nets that it may not move in its first passes, such as clock nets beside
+  # the rails. Each such net's wires are taken out too and the route is run
+  # again, with a short run of passes until the last attempt.
+  set attempts 4
   for {set attempt 1} {1} {incr attempt} {
     set route_log $build_dir/eco_route_$attempt.log
-    set route [list detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-    if {![catch {tee -file $route_log $route} message]} break
-    set handle [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins] || $attempt == 3} {
-      error "eco: detailed route stopped: $message"
+    set passes [expr {$attempt < $attempts ? 16 : 64}]
+    set route [list detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter $passes -verbose 1]
+    set failed [catch {tee -file $route_log $route} message]
+    set again {}
+    if {$failed} {
+      set handle [open $route_log]
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+        set inst [$block findInst [file dirname $pin]]
+        lappend again [[$inst findITerm [file tail $pin]] getNet]
+      }
+      close $handle
+    } elseif {[drt::detailed_route_num_drvs]} {
+      set handle [open $build_dir/eco_drc.rpt]
+      foreach {line name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {$name in {VDD VSS}} continue
+        lappend again [$block findNet $name]
+      }
+      close $handle
+    } else {
+      break
     }
-    foreach {line pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      set net [[$inst findITerm [file tail $pin]] getNet]
+    set again [lsort -unique [lmap net $again {expr {$net eq "NULL" ? [continue] : $net}}]]
+    if {![llength $again] || $attempt == $attempts} {
+      if {$failed} {
+        error "eco: detailed route stopped: $message"
+      }
+      break
+    }
+    foreach net $again {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend rerouted [$net getName]
-      puts "eco: $pin has no access point, [$net getName] is routed again"
     }
+    puts "eco: attempt $attempt left [expr {$failed ? {a pin without access} : [drt::detailed_route_num_drvs]}], [llength $again] nets routed again: [join [lmap net $again {$net getName}] { }]"
   }
   fail "routing violations after the ECO" [drt::detailed_route_num_drvs]
   set handle [open $build_dir/eco_report.txt a]
