@@ -345,6 +345,19 @@ proc eco_finish {{chains 1}} {
   # nets that it may not move in its first passes, such as clock nets beside
   # the rails. Each such net's wires are taken out too and the route is run
   # again, with a short run of passes until the last attempt.
+  # the router reads the tree's non-default-rule wires back with markers
+  # against the rails at every clock buffer, where the routing that it wrote
+  # itself had none, so the rule is lifted from those nets while it runs and
+  # their wires stay as they were routed
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
   set attempts 4
   for {set attempt 1} {1} {incr attempt} {
     set route_log $build_dir/eco_route_$attempt.log
@@ -383,6 +396,9 @@ proc eco_finish {{chains 1}} {
       lappend rerouted [$net getName]
     }
     puts "eco: attempt $attempt left [expr {$failed ? {a pin without access} : [drt::detailed_route_num_drvs]}], [llength $again] nets routed again: [join [lmap net $again {$net getName}] { }]"
+  }
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
   }
   fail "routing violations after the ECO" [drt::detailed_route_num_drvs]
   set handle [open $build_dir/eco_report.txt a]
