@@ -50,13 +50,16 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set select_memory_n [pin_net $unit.select_memory_reg QN]
   set kill_n [pin_net $unit.rd_kill_reg QN]
 
-  # forwarded word's top bit of each field, inverted: every selected source low
+  # forwarded word's top bit of each field, inverted: every selected source
+  # low. Two small gates, because the six-input OA222 left markers at its pins
+  # that the router could not clear.
   foreach bit {23 63} {
     set read_n($bit) [use_spare $bank invx1 A [pin_net $memory rdata_out\[$bit\]]]
-    set base_n($bit) [new_cell OA222x2_ASAP7_75t_R eco_${bank}_base_$bit $unit.ex_data\[$bit\]_reg \
+    set forwarded_n [new_cell OA22x2_ASAP7_75t_R eco_${bank}_forward_$bit $unit.ex_data\[$bit\]_reg \
       A1 $select_ex_n A2 [pin_net $unit.ex_data\[$bit\]_reg QN] \
-      B1 $select_wb_n B2 [pin_net $unit.wb_data\[$bit\]_reg QN] \
-      C1 $select_memory_n C2 $read_n($bit)]
+      B1 $select_wb_n B2 [pin_net $unit.wb_data\[$bit\]_reg QN]]
+    set base_n($bit) [new_cell OA21x2_ASAP7_75t_R eco_${bank}_base_$bit $unit.ex_data\[$bit\]_reg \
+      A1 $select_memory_n A2 $read_n($bit) B $forwarded_n]
   }
 
   # the addend is narrower than either field, so a field carries out exactly

@@ -263,6 +263,10 @@ proc eco_finish {{chains 1}} {
       lappend held $inst
     }
   }
+  # a new cell that abuts an old one can take its neighbour's pin access,
+  # and the router then stops on that pin (DRT-1231), so new cells keep a
+  # site free on either side
+  set_placement_padding -instances [lmap name $::eco_new {sta::find_instance $name}] -left 1 -right 1
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
