@@ -193,8 +193,8 @@ set slice_clocks {}
 foreach level [lsort [dict keys $times]] {
   if {$level eq "top"} continue
   set loads {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $level/clk]] -leaf] {
-    if {[get_property $pin direction] ne "input" || [partition $pin] ne $level} continue
+  foreach pin [get_pins -of_objects [get_nets $level/clk]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input" || [partition $pin] ne $level} continue
     set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
     lappend loads [expr {1e12 * [tcl::mathop::+ {*}[dict values $corners]] / [dict size $corners]}]
   }
