@@ -13,6 +13,7 @@ tre_slice,timed_endpoints,17300
 tre_slice,wire_length_um,139063
 tre_top,bench_blocks_per_cycle,1
 tre_top,bench_cycles,68134
+tre_top,bench_held_blocks_per_cycle,0.9474
 tre_top,bench_steady_end_ns,33854.7
 tre_top,bench_steady_start_ns,29784.7
 tre_top,cell_area_um2,6679.54
@@ -23,7 +24,7 @@ tre_top,exceptions,7
 tre_top,hold_slack_ns,0.001686
 tre_top,max_delays_ns,1
 tre_top,period_ns,1
-tre_top,power_mw,183.782
+tre_top,power_mw,193.832
 tre_top,setup_slack_ns,0.02437
 tre_top,synth_cells,44709
 tre_top,timed_endpoints,32862
