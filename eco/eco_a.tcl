@@ -54,7 +54,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   # low. Two small gates, because the six-input OA222 left markers at its pins
   # that the router could not clear.
   foreach bit {23 63} {
-    set read_n($bit) [use_spare $bank invx1 A [pin_net $memory rdata_out\[$bit\]]]
+    set read_n($bit) [inverted [pin_net $memory rdata_out\[$bit\]]]
     set forwarded_n [new_cell OA22x2_ASAP7_75t_R eco_${bank}_forward_$bit $unit.ex_data\[$bit\]_reg \
       A1 $select_ex_n A2 [pin_net $unit.ex_data\[$bit\]_reg QN] \
       B1 $select_wb_n B2 [pin_net $unit.wb_data\[$bit\]_reg QN]]
@@ -66,9 +66,12 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   # where its top bit falls from 1 in the forwarded word to 0 in the sum,
   # and the sum bit is read at the EX register's input, zero for a drain
   set count_carry [use_spare $bank nor2x1 A $base_n(23) B [pin_net $unit.ex_data\[23\]_reg D]]
-  set saturate [new_cell AND2x6_ASAP7_75t_R eco_${bank}_saturate $unit.ex_data\[23\]_reg A $count_carry B $kill_n]
-  for {set bit 0} {$bit < 24} {incr bit} {
-    insert_before $unit.ex_data\[$bit\]_reg D OR2x2_ASAP7_75t_R eco_${bank}_count_$bit A B $saturate
+  # two drivers of twelve count bits each, beside their registers
+  foreach half {0 1} {
+    set saturate [new_cell AND2x2_ASAP7_75t_R eco_${bank}_saturate_$half $unit.ex_data\[[expr {12 * $half + 6}]\]_reg A $count_carry B $kill_n]
+    for {set bit [expr {12 * $half}]} {$bit < 12 * $half + 12} {incr bit} {
+      insert_before $unit.ex_data\[$bit\]_reg D OR2x2_ASAP7_75t_R eco_${bank}_count_$bit A B $saturate
+    }
   }
 
   # cycle-sum carry of an update, on the first spare flop
@@ -87,7 +90,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   spare_flop $bank 1 $unit.carry_flag_reg $flag_next
 
   # flag at status bit 2 + bank
-  set flag [use_spare $bank invx1 A $flag_n]
+  set flag [new_cell INVx1_ASAP7_75t_R eco_${bank}_flag u_regs.rsp_data\[[expr {$bank + 2}]\]_reg A $flag_n]
   insert_before u_regs.rsp_data\[[expr {$bank + 2}]\]_reg D AO21x1_ASAP7_75t_R eco_${bank}_status B A1 $read_status A2 $flag
 }
 

@@ -101,6 +101,18 @@ proc use_spare {bank kind args} {
   return $output
 }
 
+# the inverse of a net from the inverter that already loads it, so that no
+# new load lands on a macro's pin net
+proc inverted {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "eco: no inverter loads [$net getName]"
+}
+
 # a placed spare of the kind while one is left, else a new cell
 proc spare_or_new {group kind master name near args} {
   if {![info exists ::spare_next($group,$kind)]} {
