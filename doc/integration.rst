@@ -141,7 +141,8 @@ Power
 The block's power pins are VDD and VSS on M9. Static IR drop inside the block
 is at most 3.0% per rail, measured from the M9 pins, of which 1.0% is in the
 slices and 2.0% in the top. Any drop in the chip's grid above the block comes
-on top of it. The block's power at the workload is not measured yet.
+on top of it. The block draws 193.8 mW at the top's workload at TT, the
+four slices included (run 008).
 
 Scan
 ----
@@ -168,7 +169,9 @@ Scan
 ``scan_en`` is 1 in ``shift``, where both clocks run at 100 MHz, and 0 in
 ``func``. The scan flops have inverting outputs, so each chain inverts from
 flop to flop. Each slice adds 506 or 507 flops to each chain that runs through
-it. The lengths of the top's own chains are not measured yet.
+it. The top's own chains 16 to 19 hold 2,544, 2,545, 2,544 and 92 flops, and
+chains 0 to 15 hold 1,012 to 1,014 flops with the two slices on each (run
+008).
 
 Firmware duties
 ---------------
@@ -317,8 +320,10 @@ the GDS are empty because the kit's SRAMs have no layout.
 Measured figures
 ----------------
 
-Figures of the routed base revision, from runs 005 and 007. Timing is on
-extracted parasitics with 5% OCV, and the top is timed with the slice views.
+Figures of the routed databases. The base is the rebuild of 53da67b from a
+clean checkout (run 008), the ECO revision the ECOs on it (run 009). Timing is
+on extracted parasitics with 5% OCV, and each top is timed with its own
+revision's slice views.
 
 .. list-table::
    :header-rows: 1
@@ -326,32 +331,40 @@ extracted parasitics with 5% OCV, and the top is timed with the slice views.
    * - Figure
      - ``tre_slice``, base
      - ``tre_top``, base
-     - ECO revision
+     - ``tre_slice``, ECO
+     - ``tre_top``, ECO
    * - cells in the final netlist
      - 24,335
-     - 47,645
+     - 47,705
+     - not measured yet
      - not measured yet
    * - worst setup slack, SS
      - +62.3 ps
-     - +24.4 ps
+     - +22.0 ps
+     - not measured yet
      - not measured yet
    * - worst hold slack, FF
      - +10.7 ps
-     - +1.7 ps
+     - +8.3 ps
+     - not measured yet
      - not measured yet
    * - clock insertion, mean at SS / TT / FF
-     - 228.6 / 171.9 / 139.3 ps
-     - 539.6 / 406.1 / 329.5 ps
+     - 237.1 / 177.4 / 143.2 ps
+     - 564.3 / 424.2 / 343.6 ps
+     - as the base
+     - as the base
+   * - port skew, SS
+     - 9.6 ps
+     - 21.6 ps
      - not measured yet
-   * - SLVT share of cells
-     - 11.3%
-     - 6.2%
      - not measured yet
    * - static IR drop, worst rail
-     - 0.37%
-     - 1.34%
+     - 0.39%
+     - 1.43%
      - not measured yet
-   * - power at the workload, TT
-     - 38.3 mW
-     - 183.8 mW, the four slices included
+     - not measured yet
+   * - power, TT
+     - 40.8 mW (``+test=drains``)
+     - 193.8 mW (``+test=workload``, the four slices included)
+     - not measured yet
      - not measured yet

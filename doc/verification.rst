@@ -511,9 +511,10 @@ threshold, each slice copy with its own cells in the whole design.
 Results
 ~~~~~~~
 
-The slice was measured on its final database and the top on a routed
-database built before the top's current rebuild, both with the scripts as
-they stand. ``make signoff`` has not been run.
+Base revision, on the databases of the rebuild of 53da67b from a clean
+checkout (run 008), run by ``make signoff`` (flat timing in ``func`` again
+with the script of d82671e, whose first version stopped on a pin query that
+OpenSTA lacks).
 
 .. list-table::
    :header-rows: 1
@@ -523,40 +524,39 @@ they stand. ``make signoff`` has not been run.
      - Figure
      - Result
    * - Flat timing, ``func``
-     - setup -23.6 ps at slow, 91.1 ps at typical, 151.3 ps at fast; hold
-       22.5, 10.7 and 0.8 ps
-     - fail
-   * - Flat timing, ``shift``
-     - setup 582.1, 710.9 and 785.1 ps; hold 22.5, 10.7 and 0.8 ps
+     - setup +22.0, +132.0 and +177.2 ps at slow, typical and fast; hold
+       +29.1, +18.6 and +8.3 ps. Inside a slice +62.3 ps, across the levels
+       +154.4 ps (slow)
      - pass
+   * - Flat timing, ``shift``
+     - setup +597.9, +721.1 and +792.2 ps at slow, typical and fast; hold
+       +29.1, +18.6 and +8.3 ps
+     - pass
+   * - Slice registers against the top's
+     - mean clock arrival at SS: top 564.3 ps, slices 562.9, 564.1, 553.1
+       and 552.4 ps
+     - balanced within 12 ps
    * - Scan shift
-     - slice 8 chains, top 20 chains, no wrong sample
+     - slice 8 chains, 0 of 133,650 flop samples wrong; top 20 chains, 0 of
+       789,525 wrong
      - pass
    * - Four-state reset
      - no unknown control output or clock-gate enable at either level
      - pass
    * - SLVT share
-     - slice 11.28%, top 6.29%, whole design 9.67%
+     - slice 11.28%, top 5.97%, whole design 9.53%
      - pass
    * - Outline
-     - utilization 17.07% (cells and blocks 63.87% of the core inside the
+     - utilization 17.36% (cells and blocks 64.00% of the core inside the
        L); channels 11.968 um between slices, 4.28 um to the map SRAMs,
        8.64 um to the record FIFO, 5.152 um to the notch
      - pass
    * - IR drop of both levels
-     - VDD 0.327% + 2.058% = 2.385%, VSS 0.373% + 1.821% = 2.194%
+     - VDD 0.341% + 1.431% = 1.772%, VSS 0.390% + 1.288% = 1.678%
      - pass
 
-The one flat miss is the path from ``rec_ready`` to
-``u_rec_out.spare_data[6]_reg`` at the slow corner. The slices' registers
-receive the clock 49 to 63 ps later than the top's own (514.9 ps against
-564.1 to 578.1 ps at the slow corner), so the mean over both levels, from
-which the 550 ps input budget counts, lies about 40 ps later than at the top
-alone. The worst paths across the levels have 77.2 ps of setup slack at the
-slow corner (``u_slice3/u_regs.rsp_data[18]_reg`` to
-``u_drain.fifo_write_data[18]_reg``) and 9.7 ps of hold slack at the fast
-corner (``u_distributor.upd_cycles[88]_reg`` to
-``u_slice1/lane_cycles[8]_reg``).
+The same checks on the ECO revision (``make own-eco-checks``) have not run
+yet, because its databases are not finished (run 009).
 
 Not covered yet
 ---------------

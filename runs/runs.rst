@@ -130,3 +130,33 @@ hold figures are before any hold repair.
      - 0 at global route
      - 0 (stock markers only)
      - 64.0% of the L's core with the slices and SRAMs
+   * - Top, clean rebuild (008)
+     - 53da67b
+     - both levels
+     - from synthesis to GDS, whole sign-off, own checks
+     - slice +62.3, top +22.0
+     - 0
+     - slice +10.7, top +8.3 (FF)
+     - 0 at global route
+     - 0 (stock markers only)
+     - 64.0% of the L's core with the slices and SRAMs
+   * - ECO B (009)
+     - b4e45a4 (script)
+     - ``tre_top``, ECO revision
+     - ECO routed, 0 markers
+     - not timed yet
+     - not timed yet
+     - not timed yet
+     - none
+     - 0 at detailed route
+     - 104 cells added, 0 moved
+   * - ECO A, attempts 1 to 5 (009)
+     - ae859d5 to b7891b3
+     - ``tre_slice``, ECO revision
+     - ECO routed with markers
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 106, 97, 74, 45, 13 router markers
+     - 184 to 208 cells added, 0 moved

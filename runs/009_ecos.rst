@@ -1,0 +1,103 @@
+ECO A and ECO B on the routed databases
+=======================================
+
+Both ECOs were made by their scripts (``eco/eco_a.tcl`` on the routed slice,
+``eco/eco_b.tcl`` on the repaired top) on the databases of the clean rebuild
+of run 008, with placement and the clock tree held. The patched RTL
+(``eco/eco_a_rtl.patch``, ``eco/eco_b_rtl.patch``) was synthesized by the base
+flow's synthesis script for the equivalence check: the ECO slice to 21,295
+cells and 4,056 flops (base 21,305 and 4,038), the ECO top to 44,851 cells
+and 7,721 flops (the same flops as the base).
+
+ECO A
+-----
+
+Each bank takes the forwarded word's bit 23 and bit 63 from its three
+sources with an ``OA222`` (inverted), and a field carries out exactly where
+that bit is 1 and the sum's bit, read at the EX register's input, is 0,
+because the addend is narrower than the field. The count's carry, gated by
+``rd_kill``, is ORed into the 24 count bits in front of their EX registers.
+The cycle carry of a written update goes to the bank's first spare flop,
+which takes the name ``cycle_carry_q_reg``, and the flag to the second
+(``carry_flag_reg``). Six new pin registers on the status-write register's
+clock leaf follow it on its scan chain. The flags reach ``STATUS`` bits 7:2
+through one ``AO21`` each in front of the response register.
+
+The router met markers that the base route never had, and each attempt
+removed a cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Script
+     - Markers left
+     - Cause found
+   * - 1
+     - as first written
+     - 106 after 64 passes
+     - the session routed without the base's layer ranges (M2 to M6, clocks
+       M4 to M6), and the spare flops' renaming marked their clock leaves as
+       changed
+   * - 2
+     - layer ranges set, renamed cells matched by their former names
+     - 97 after 64 passes, at all 18 nets of the clock tree's non-default
+       rule
+     - the router reads those wires back with markers against the rails at
+       every clock buffer and gate, where its own routing of them had none
+   * - 3
+     - rule lifted while routing, nets with markers routed again from
+       scratch (four attempts)
+     - 74, on M2 at the six-input ``OA222`` pins and at new cells abutting
+       old ones
+     - pin-dense new cells, and no free site beside them
+   * - 4
+     - ``OA22`` and ``OA21``, one free site beside new cells
+     - 45, at the spare inverters on the SRAM read pins, the one six-fold
+       count driver and the long status nets
+     - new loads on the SRAM's pin nets and crowded spare clusters
+   * - 5
+     - the read data's own inverters reused, two count drivers, the status
+       inverter beside its register
+     - 13 at seven spots, the same through three reroutes
+     - cells beside the seven spots
+   * - 6
+     - two free sites beside new cells, markers left to sign-off
+     - in progress
+     -
+
+Every attempt also stopped once or twice on ``[ERROR DRT-1231] Pin ... does
+not have access point`` on the scan enable of a flop that the ECO did not
+touch and that no new cell abuts, and went on after that net's wires were
+taken out. Each attempt costs 10 to 15 minutes, because the router's first
+three passes visit the whole slice even when only the ECO's nets are open.
+
+ECO B
+-----
+
+The group after the edge is the register's own output while the walker's
+clock gate is closed, and its input otherwise, which the script builds for
+the group's valid bit, the four slot valid bits and the eight slice bits.
+Each slice's takes of the next group are decoded and compared, as at least
+one, two, three or all four slots, with the low two bits of its next credit
+count while the upper bits are zero. An ``OR5`` of the four slices' shortfall
+and the inverted core-ready input drives the stall register. The six gates of
+the old rule lost their load and were swept.
+
+The script added 104 cells and used 16 of the top's 34 spares, moved and
+resized none, swept 6 and routed 185 nets again (``eco_report.txt``). The
+router needed no second attempt::
+
+    eco: 104 cells added, 0 moved, 0 resized, 16 spares used, 185 nets to route
+    [INFO DRT-0199]   Number of violations = 347.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 38.      (pass 1)
+    [INFO DRT-0199]   Number of violations = 20.      (pass 2)
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route took 25 minutes at four threads (peak 23.0 GB). The session that
+made the routed database loaded the base slice views, because the ECO
+slice's views did not exist yet; the script times nothing, so its cells,
+places and wires do not depend on them, and the ECO top was then finished and
+signed off with the ECO slice's views.
+
+The ECO top's fill, reports and sign-off wait for the ECO slice's views.

@@ -17,47 +17,56 @@ the elbow, and the notch left empty for another block.
 
 ## Targets and results
 
-Timing is at SS (setup) and FF (hold) with 5% OCV and the specification's
-uncertainty, on extracted parasitics of the routed databases. Every figure
-that crosses an SRAM rests on its typical-only view with a 10% derate and is
-an estimate. The RTL and both outlines are frozen (commit 66f796d for the
-RTL; doc/specification.rst, "Freeze").
+Two revisions share one outline and one set of pins: the base, and the ECO
+revision with ECO A (saturating counts and carry flags) in the four slices and
+ECO B (the walker stalls only for the slices that the next group addresses)
+in the top. Timing is at SS (setup) and FF (hold) with 5% OCV and the
+specification's uncertainty, on extracted parasitics of the routed databases.
+Every figure that crosses an SRAM rests on its typical-only view with a 10%
+derate and is an estimate. The RTL and both outlines are frozen (commit
+66f796d for the RTL; doc/specification.rst, "Freeze"). The base figures are
+from the rebuild of 53da67b from a clean checkout (runs/008), signed off with
+the configurations at d82671e; the ECO figures are from runs/009.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 (routed) | runs/005, d4d7958 |
-| Core clock, top | 1.0 GHz at SS | setup +24.4 ps, TNS 0 (routed) | runs/007, 371c37e |
-| Hold at FF | no violation | slice +10.7 ps, top +1.7 ps | runs/005, runs/007 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +23.9 ps (func, SS), worst hold +1.7 ps (FF); inside a slice +62.3 and +10.6 ps, across the levels +91.2 and +23.1 ps | runs/007, `make own-checks` |
-| Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | bench `+test=workload` |
-| Results against the reference model | exact | 12 top runs and 4 slice runs pass | `make ci` |
-| Engine size | about 131,000 placed instances | 144,985 cells in the final netlists (4 x 24,335 + 47,645), taps and fill left out | runs/007, `make own-checks` |
-| `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | runs/001 |
-| Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | runs/002 |
-| Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | runs/007, `make own-checks` |
-| SLVT share | at most 35% | slice 11.3%, top 6.2% (routed) | runs/007, `make own-checks` |
-| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.37%, top 1.34%, both together 1.67% (VDD) | runs/005, runs/007 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | `make ci` |
-| Mutants caught | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | `make ci`, f4c9ce5 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF PASS (29 checks; its record row written by that run) | runs/005, runs/007 |
+| Target | Required | Base | ECO revision | Run |
+|---|---|---|---|---|
+| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | not measured yet | 008, 009 |
+| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | not measured yet | 008, 009 |
+| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | not measured yet | 008, 009 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | not measured yet | 008, 009, `make own-checks` |
+| Slice registers against the top's | balanced | -11.9 to -0.2 ps flat, -11.5 to +0.2 ps on the views (SS) | as the base (tree frozen) | 008 |
+| Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | bench `+test=workload` |
+| Results against the reference model | exact | 12 top runs and 4 slice runs pass | 12 top runs and 4 slice runs pass | `make ci` |
+| ECO size | at most 1.5% of cells added or moved | | not measured yet | 009 |
+| ECO equivalence | routed netlist equal to the patched RTL | | not measured yet | 009 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | not measured yet | 008, 009 |
+| `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | runs/001 |
+| Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | runs/002 |
+| Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | `make own-checks` |
+| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | not measured yet | `make own-checks` |
+| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | not measured yet | 008, 009 |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | | `make ci` |
+| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | | `make ci` |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release`; top release run in progress (its whole run before it failed only `record`, renewed since) | not measured yet | 008, 009 |
 
 ## Status
 
-Both levels are routed to GDS at 1.0 GHz. `signoff run` gives SIGNOFF PASS
-whole on the slice and on the top, the top in the `--record` run that wrote
-its row in runs/signoff.csv. The project's own checks (flat timing in
-both modes at three corners, scan shift through every chain of both levels,
-the four-state reset simulation of both final netlists, SLVT share, the
-outline and channels, and the IR drop of both levels added) run in
-`make signoff` and `make own-checks`.
+Base: both levels were rebuilt from a clean checkout (53da67b) with one
+`make signoff`, which gave SIGNOFF PASS on the slice and every own check, and
+on the top every check but `record`, whose power row (the slices' power now
+taken from their own bench) was renewed with `--record --only` (runs/008).
+The slice passes `signoff run --release`.
 
-Open: the engine is about 145,000 cells against about 131,000, because the
-top's own logic is more than twice the plan's estimate; the locked planned
-sizes are twice the requirements' estimates (see signoff/pending); at a
-release only the design's own bench counts for mutants, and the top's
-workload run alone catches 25 of the slice's 30 (doc/verification.rst).
-The design is not signed off until one `make signoff` run from a clean
-checkout passes at both levels.
+ECO revision: ECO B is routed clean on the rebuilt top (104 cells added, none
+moved, 185 nets routed again). ECO A's routed slice is being finished; its
+router left markers beside new cells in four attempts, and the run record
+(runs/009) gives each attempt and its cause. The ECO revision is not signed
+off yet.
+
+Open: the ECO revision's sign-off, its own checks and the hand-off of both
+revisions; the release of the top at `--release`; a bench case whose rate
+shows ECO B's gain (doc/verification.rst, "Not covered yet"). The engine is
+about 145,000 cells, which the specification states as its corrected size.
 
 ## Use
 
@@ -66,17 +75,22 @@ The test command, which `.ci/run` calls, is:
     make -j3 ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-the slice flow through global placement with its stage checks and the
-floorplan check (scripts/check_floorplan.tcl), and `signoff run --early` on
-the placed slice and the synthesized top.
+`--only lock,design,bench` on both levels of the ECO revision (from the
+patched copy that `make eco-src` writes), the slice flow through global
+placement with its stage checks and the floorplan check
+(scripts/check_floorplan.tcl), and `signoff run --early` on the placed slice
+and the synthesized top.
 
 | Target | What it does |
 |---|---|
-| `make slice-gds`, `make top-gds` | each level to its routed database, GDS and layout picture |
-| `make signoff` | both levels to GDS, `signoff run` whole on each (slice first), then every own check; fails where one fails (hours, outside CI) |
-| `make own-checks` | the own checks alone on the current databases |
-| `make handoff` | the views for chip integration in build/handoff (doc/integration.rst) |
-| `make model` | the Murphi models of the credit flow and one bank pipeline |
+| `make slice-gds`, `make top-gds` | each base level to its routed database, GDS and layout picture |
+| `make eco-src` | the ECO revision's sources: rtl/, tb/ and models/ copied with the patches in eco/ applied |
+| `make eco-slice-gds`, `make eco-top-gds` | ECO A and ECO B by their scripts on the routed base databases, then fill, reports and GDS |
+| `make signoff` | both levels of both revisions to GDS, `signoff run` whole on each, then every own check; fails where one fails (hours, outside CI) |
+| `make own-checks`, `make own-eco-checks` | the own checks alone on the current databases of each revision |
+| `make handoff` | the views of both revisions for chip integration in build/handoff (doc/integration.rst) |
+| `make model` | the Murphi models of the credit flow (base and ECO B rules) and one bank pipeline |
+| `make bank-proof`, `make eco-proof`, `make eco-bank-bench` | the bank pipeline proved on z3, base and patched, and the patched bank's unit bench |
 
 The own checks are scripts/flat_timing.tcl, scripts/scan_shift.sh with
 scripts/scan_compose.py, scripts/xcheck.sh, scripts/vt_share.tcl,
@@ -85,9 +99,10 @@ scripts/check_outline.tcl and scripts/ir_drop_sum.py
 so clock-pin slew is left to the sign-off command's own limit.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout,
-rumur (for `make model`), the ASAP7 platform of OpenROAD-flow-scripts where it
-is installed ($FLOW_HOME), and the machine's `signoff` command, which is the
-project's sign-off: only its SIGNOFF PASS counts as signed off.
+rumur (for `make model`), SymbiYosys with z3 (for the proofs), the ASAP7
+platform of OpenROAD-flow-scripts where it is installed ($FLOW_HOME), and the
+machine's `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off.
 
 ## Layout of the repository
 
@@ -96,7 +111,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | models/ | the project's simulation models of the two SRAM macros |
 | tb/ | the top-level testbench, its reference model and the slice testbench |
-| model/ | Murphi models of the credit flow and one bank pipeline |
+| eco/ | ECO A and ECO B: RTL and bench patches, and the scripts that make them on the routed databases |
+| tests/cases/ | the bank proof, the patched bank's unit bench and the own checks' benches |
+| model/ | Murphi models of the credit flow (with the ECO B rule as a variant) and one bank pipeline |
 | sdc/ | constraints by clock and interface for `func` and `shift` |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and make fragments |
 | signoff/ | sign-off configurations, the locked limits and open items |
