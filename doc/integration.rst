@@ -321,7 +321,8 @@ Measured figures
 ----------------
 
 Figures of the routed databases. The base is the rebuild of 53da67b from a
-clean checkout (run 008), the ECO revision the ECOs on it (run 009). Timing is
+clean checkout (run 008), the ECO revision the ECOs on it (run 009), which
+misses timing at both levels and is not signed off. Timing is
 on extracted parasitics with 5% OCV, and each top is timed with its own
 revision's slice views.
 
@@ -336,18 +337,18 @@ revision's slice views.
    * - cells in the final netlist
      - 24,335
      - 47,705
-     - not measured yet
-     - not measured yet
+     - 24,543
+     - 47,803
    * - worst setup slack, SS
      - +62.3 ps
      - +22.0 ps
-     - not measured yet
-     - not measured yet
+     - -35.4 ps, open
+     - -683.2 ps, open
    * - worst hold slack, FF
      - +10.7 ps
      - +8.3 ps
-     - not measured yet
-     - not measured yet
+     - -38.7 ps, open
+     - +8.3 ps
    * - clock insertion, mean at SS / TT / FF
      - 237.1 / 177.4 / 143.2 ps
      - 564.3 / 424.2 / 343.6 ps
@@ -356,15 +357,15 @@ revision's slice views.
    * - port skew, SS
      - 9.6 ps
      - 21.6 ps
-     - not measured yet
-     - not measured yet
+     - 9.8 ps
+     - not run
    * - static IR drop, worst rail
      - 0.39%
      - 1.43%
-     - not measured yet
-     - not measured yet
+     - 0.39%
+     - not run
    * - power, TT
      - 40.8 mW (``+test=drains``)
      - 193.8 mW (``+test=workload``, the four slices included)
-     - not measured yet
-     - not measured yet
+     - 40.8 mW (``+test=drains``)
+     - not run

@@ -33,6 +33,7 @@ set chain_input [pin_net reg_wdata_in_reg QN]
 set chain_next [lmap iterm [$chain_input getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
 set flag_wdata_n {}
 for {set bank 0} {$bank < $banks} {incr bank} {
+  set flag_data($bank) [[[$block findBTerm reg_wdata\[[expr {$bank + 2}]\]] getNet] getName]
   set register [new_flop flag_wdata_in\[$bank\]_reg reg_wdata_in_reg $pin_leaf $scan_enable \
     [[$block findBTerm reg_wdata\[[expr {$bank + 2}]\]] getNet] $chain_input]
   set chain_input [pin_net flag_wdata_in\[$bank\]_reg QN]
@@ -93,5 +94,19 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set flag [new_cell INVx1_ASAP7_75t_R eco_${bank}_flag u_regs.rsp_data\[[expr {$bank + 2}]\]_reg A $flag_n]
   insert_before u_regs.rsp_data\[[expr {$bank + 2}]\]_reg D AO21x1_ASAP7_75t_R eco_${bank}_status B A1 $read_status A2 $flag
 }
+
+# the new pin registers take their data straight from the pins, so their
+# hold is repaired as the base flow repairs it, on their nets alone: the
+# placement's estimate would find hold misses elsewhere that extraction
+# does not, and every other net is held
+foreach pattern $dont_use_cells {
+  set_dont_use [get_lib_cells $pattern]
+}
+estimate_parasitics -placement
+set pin_data [lmap bank [lsort -integer [array names flag_data]] {set flag_data($bank)}]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets $pin_data]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+unset_dont_touch [get_nets *]
 
 eco_finish

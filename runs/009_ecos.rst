@@ -62,9 +62,10 @@ removed a cause:
      - 13 at seven spots, the same through three reroutes
      - cells beside the seven spots
    * - 6
-     - two free sites beside new cells, markers left to sign-off
-     - in progress
-     -
+     - two free sites beside new cells, markers left to sign-off (250a2d1)
+     - 35, reported and left to sign-off, whose routing, DRC and LVS checks
+       pass on this database
+     - not found; the markers lie beside new cells
 
 Every attempt also stopped once or twice on ``[ERROR DRT-1231] Pin ... does
 not have access point`` on the scan enable of a flop that the ECO did not
@@ -100,4 +101,60 @@ slice's views did not exist yet; the script times nothing, so its cells,
 places and wires do not depend on them, and the ECO top was then finished and
 signed off with the ECO slice's views.
 
-The ECO top's fill, reports and sign-off wait for the ECO slice's views.
+The ECO top was filled and reported with the views of attempt 6's ECO slice.
+
+Sign-off of the ECO revision
+----------------------------
+
+``signoff run signoff/tre_slice_eco.toml`` on attempt 6's database
+(runs/excerpts/tre_slice_eco_signoff.txt)::
+
+    FAIL  electrical   8 of 13 items passed
+            fail slew/func/SS: 27 pins over; worst eco_3_status/A1 0.6092 ns (at most 0.32)
+            fail port_buffers: 6 ports meet logic with no buffer or pad between: reg_wdata[2], ...
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.035402 ns, g_bank[0].u_bank.select_memory_reg/QN to g_bank[0].u_bank.ex_data[12]_reg/D; 48 of 8598 endpoints miss
+            fail hold/func/SS: -0.056157 ns, reg_wdata[7] to flag_wdata_in[5]_reg/D; 6 of 8598 endpoints miss
+    ERROR record       runs/signoff.csv has no row for tre_slice-eco
+    SIGNOFF FAIL tre_slice-eco (not signed off): 27 passed; failed: slack, electrical, record
+
+Equivalence with the resynthesized patched RTL passes, as do the frozen
+placement, clock tree, outline and pins, the goal on cells added and moved
+(220 counted by the sign-off command: 208 new cells and the 12 renamed spare
+flops, none moved; limit 365), routing, DRC, LVS, the benches, coverage,
+mutants and gate-level simulation. The failures have these causes:
+
+* Hold at the six new pin registers (-56.2 ps at SS, -38.7 ps at FF). They
+  take ``reg_wdata[7:2]`` straight from the pins, with neither the input
+  buffer nor the hold buffers that the base flow gave ``reg_wdata[0]``'s
+  register. The port check flags the missing buffers.
+* Setup of 48 endpoints (-35.4 ps), the worst from
+  ``select_memory_reg`` to ``ex_data[12]_reg``. The forward selects now also
+  drive the new ``OA22`` and ``OA21``, and the saturation adds an OR level in
+  front of every count bit. The paths were not read further in this session.
+* Slew at the status gates: one ``NOR2xp33`` drives the six ``AO21`` of the
+  status read across the response register's row.
+
+The next attempt repairs hold on the six pin nets alone, with every other net
+held (36 hold buffers, 244 cells added); it was being routed when this record
+was written. The setup and slew causes have no fix in a script yet.
+
+``signoff run signoff/tre_top_eco.toml --only equiv,frozen,goals,slack`` on
+the ECO top: equivalence with the resynthesized patched RTL passes, and the
+frozen placement, clock tree, outline and pins pass. Setup fails by 683 ps on
+the stall register::
+
+    u_front.clear_reg/QN                                      661.1
+    _77671_/Y (NAND2x1, the walker gate's enable, 27 loads)  1096.4   slew 495.8 ps
+    eco_held_..._group_slice_6_reg/Y (NOR2xp33)              1265.5
+    ...  eight more gates of the new rule
+    eco_stall/Y (OR5x1)                                      2176.3
+    slack                                                    -683.2
+
+The script hung 26 new loads on the walker clock gate's enable net, the
+critical net of the front end, and built the rule from minimum-size gates in
+ten levels. The placement-time estimate of the same path had shown +134 ps,
+because the load and wire of that net were far below what routing gave. A
+second attempt would take the held group from the group register through a
+buffer of its own, size the gates and reduce the levels; it was not made in
+this session.

@@ -30,43 +30,49 @@ the configurations at d82671e; the ECO figures are from runs/009.
 
 | Target | Required | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | not measured yet | 008, 009 |
-| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | not measured yet | 008, 009 |
-| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | not measured yet | 008, 009 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | not measured yet | 008, 009, `make own-checks` |
+| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | setup -35.4 ps on 48 endpoints, open | 008, 009 |
+| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | setup -683.2 ps on the stall register, open | 008, 009 |
+| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice -38.7 ps at the six new pin registers (-56.2 at SS), open; top +8.3 ps | 008, 009 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | not run | 008, `make own-checks` |
 | Slice registers against the top's | balanced | -11.9 to -0.2 ps flat, -11.5 to +0.2 ps on the views (SS) | as the base (tree frozen) | 008 |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | bench `+test=workload` |
 | Results against the reference model | exact | 12 top runs and 4 slice runs pass | 12 top runs and 4 slice runs pass | `make ci` |
-| ECO size | at most 1.5% of cells added or moved | | not measured yet | 009 |
-| ECO equivalence | routed netlist equal to the patched RTL | | not measured yet | 009 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | not measured yet | 008, 009 |
+| ECO size | at most 1.5% of cells added or moved | | slice 220 of 365 (208 new, 12 renamed spare flops, none moved); top 104 of 714 | 009 |
+| ECO equivalence | routed netlist equal to the patched RTL | | proved at both levels (`equiv`); frozen placement, clock tree, outline and pins pass | 009 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | 145,975 (4 x 24,543 + 47,803) | 008, 009 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | runs/001 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | runs/002 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | `make own-checks` |
-| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | not measured yet | `make own-checks` |
-| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | not measured yet | 008, 009 |
+| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | not run | `make own-checks` |
+| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top not run | 008, 009 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | | `make ci` |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | | `make ci` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release`; top release run in progress (its whole run before it failed only `record`, renewed since) | not measured yet | 008, 009 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | slice SIGNOFF FAIL (slack, electrical, record; 27 passed); top not run whole (equiv and frozen pass, slack fails) | 008, 009 |
 
 ## Status
 
-Base: both levels were rebuilt from a clean checkout (53da67b) with one
-`make signoff`, which gave SIGNOFF PASS on the slice and every own check, and
-on the top every check but `record`, whose power row (the slices' power now
-taken from their own bench) was renewed with `--record --only` (runs/008).
-The slice passes `signoff run --release`.
+The base revision is signed off. Both levels were rebuilt from a clean
+checkout (53da67b) with one `make signoff`, and `signoff run --release` gives
+SIGNOFF PASS on the slice (29 checks) and on the top (30 checks) with nothing
+pending for them. The own checks pass on the base (runs/008). The flow faults
+behind run 007's thin margins were fixed at their causes: the top's tree now
+meets the slices' registers as flat timing sees them (within 12 ps, the views
+and flat timing agreeing within 0.5 ps), the repair stage routes only the nets
+that it changed, and hold at FF is +8.3 ps.
 
-ECO revision: ECO B is routed clean on the rebuilt top (104 cells added, none
-moved, 185 nets routed again). ECO A's routed slice is being finished; its
-router left markers beside new cells in four attempts, and the run record
-(runs/009) gives each attempt and its cause. The ECO revision is not signed
-off yet.
+The ECO revision is not signed off, so release 1.0 is not made. ECO A and
+ECO B are patches in eco/, proved (bank proofs on z3, the credit model's ECO
+B variant) and tested by the patched benches, and their scripts make them on
+the routed databases within the size limits, each routed netlist proved
+equivalent to its patched RTL. Timing closure failed at both levels: the ECO
+slice misses setup by 35.4 ps and hold by 56.2 ps at its six new pin
+registers, and the ECO top misses setup by 683 ps on the stall path
+(signoff/pending, and runs/009 with the cause of each). The ECO own checks
+and the hand-off views were not run.
 
-Open: the ECO revision's sign-off, its own checks and the hand-off of both
-revisions; the release of the top at `--release`; a bench case whose rate
-shows ECO B's gain (doc/verification.rst, "Not covered yet"). The engine is
-about 145,000 cells, which the specification states as its corrected size.
+Open: the ECO revision's timing, its whole sign-off, own checks and
+hand-off; a bench case whose rate shows ECO B's gain (doc/verification.rst,
+"Not covered yet").
 
 ## Use
 
