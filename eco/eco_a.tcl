@@ -11,20 +11,22 @@ set block [ord::get_db_block]
 eco_begin
 
 set banks [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $bank_macro ? $inst : [continue]}}]]
-set resets [pin_net g_bank\[4\].u_bank.reset_reg QN]
+set reset_n [pin_net g_bank\[4\].u_bank.reset_reg QN]
 set scan_enable [pin_net reg_wdata_in_reg SE]
 set pin_leaf [pin_net reg_wdata_in_reg CLK]
+estimate_parasitics -placement
+set reset_slew_limit 240.0
 
 # status write decode from the pin registers: write to STATUS, active low
 set address_both [new_cell NAND2xp5_ASAP7_75t_R eco_status_address reg_addr_in\[0\]_reg \
   A [pin_net reg_addr_in\[0\]_reg QN] B [pin_net reg_addr_in\[1\]_reg QN]]
-set write_status_n [new_cell OR3x1_ASAP7_75t_R eco_status_write reg_addr_in\[0\]_reg \
+set write_status_n [new_cell OR3x4_ASAP7_75t_R eco_status_write reg_addr_in\[0\]_reg \
   A [pin_net reg_sel_in_reg QN] B [pin_net reg_write_in_reg QN] C $address_both]
 
 # status read of address 0 in the response stage
 set read_address_both [new_cell NAND2xp5_ASAP7_75t_R eco_status_read_address u_regs.read_stage2_reg \
   A [pin_net u_regs.address_stage2\[0\]_reg QN] B [pin_net u_regs.address_stage2\[1\]_reg QN]]
-set read_status [new_cell NOR2xp33_ASAP7_75t_R eco_status_read u_regs.read_stage2_reg \
+set read_status [new_cell NOR2x2_ASAP7_75t_R eco_status_read u_regs.read_stage2_reg \
   A [pin_net u_regs.read_stage2_reg QN] B $read_address_both]
 
 # write data pin registers for bits 7:2, on the status-write register's
@@ -36,6 +38,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set flag_data($bank) [[[$block findBTerm reg_wdata\[[expr {$bank + 2}]\]] getNet] getName]
   set register [new_flop flag_wdata_in\[$bank\]_reg reg_wdata_in_reg $pin_leaf $scan_enable \
     [[$block findBTerm reg_wdata\[[expr {$bank + 2}]\]] getNet] $chain_input]
+  lappend flag_data($bank) [[insert_before flag_wdata_in\[$bank\]_reg D BUFx2_ASAP7_75t_R eco_wdata_buffer_[expr {$bank + 2}] A] getName]
   set chain_input [pin_net flag_wdata_in\[$bank\]_reg QN]
   lappend flag_wdata_n $chain_input
 }
@@ -56,24 +59,28 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   # that the router could not clear.
   foreach bit {23 63} {
     set read_n($bit) [inverted [pin_net $memory rdata_out\[$bit\]]]
-    set forwarded_n [new_cell OA22x2_ASAP7_75t_R eco_${bank}_forward_$bit $unit.ex_data\[$bit\]_reg \
+    set forwarded_n($bit) [new_cell OA22x2_ASAP7_75t_R eco_${bank}_forward_$bit $unit.ex_data\[$bit\]_reg \
       A1 $select_ex_n A2 [pin_net $unit.ex_data\[$bit\]_reg QN] \
       B1 $select_wb_n B2 [pin_net $unit.wb_data\[$bit\]_reg QN]]
-    set base_n($bit) [new_cell OA21x2_ASAP7_75t_R eco_${bank}_base_$bit $unit.ex_data\[$bit\]_reg \
-      A1 $select_memory_n A2 $read_n($bit) B $forwarded_n]
   }
 
   # the addend is narrower than either field, so a field carries out exactly
   # where its top bit falls from 1 in the forwarded word to 0 in the sum,
-  # and the sum bit is read at the EX register's input, zero for a drain
-  set count_carry [use_spare $bank nor2x1 A $base_n(23) B [pin_net $unit.ex_data\[23\]_reg D]]
-  # two drivers of twelve count bits each, beside their registers
+  # and the sum bit is read at the EX register's input, zero for a drain.
+  # The kill joins the forwarded bit ahead of the sum, so that each count
+  # half's driver is one gate after the sum bit.
+  set base_23 [new_cell OAI21x1_ASAP7_75t_R eco_${bank}_base_23 $unit.ex_data\[23\]_reg \
+    A1 $select_memory_n A2 $read_n(23) B $forwarded_n(23)]
+  set live_base_n [use_spare $bank nand2x1 A $base_23 B $kill_n]
   foreach half {0 1} {
-    set saturate [new_cell AND2x2_ASAP7_75t_R eco_${bank}_saturate_$half $unit.ex_data\[[expr {12 * $half + 6}]\]_reg A $count_carry B $kill_n]
+    set saturate [new_cell NOR2x2_ASAP7_75t_SL eco_${bank}_saturate_$half $unit.ex_data\[[expr {12 * $half + 6}]\]_reg \
+      A $live_base_n B [pin_net $unit.ex_data\[23\]_reg D]]
     for {set bit [expr {12 * $half}]} {$bit < 12 * $half + 12} {incr bit} {
-      insert_before $unit.ex_data\[$bit\]_reg D OR2x2_ASAP7_75t_R eco_${bank}_count_$bit A B $saturate
+      insert_before $unit.ex_data\[$bit\]_reg D OR2x2_ASAP7_75t_SL eco_${bank}_count_$bit A B $saturate
     }
   }
+  set base_n(63) [new_cell OA21x2_ASAP7_75t_R eco_${bank}_base_63 $unit.ex_data\[63\]_reg \
+    A1 $select_memory_n A2 $read_n(63) B $forwarded_n(63)]
 
   # cycle-sum carry of an update, on the first spare flop
   set sum_carry [use_spare $bank nor2x1 A $base_n(63) B [pin_net $unit.ex_data\[63\]_reg D]]
@@ -82,11 +89,17 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set carry_n [spare_flop $bank 0 $unit.cycle_carry_q_reg $carry_next]
 
   # sticky flag on the second spare flop, cleared by a status write
-  set clear [new_cell NOR2xp33_ASAP7_75t_R eco_${bank}_flag_clear $unit.rd_kill_reg \
+  # beside the pin registers, whose outputs then stay short, and buffered
+  # across the slice
+  set clear [new_cell NOR2x1_ASAP7_75t_R eco_${bank}_flag_clear flag_wdata_in\[$bank\]_reg \
     A $write_status_n B [lindex $flag_wdata_n $bank]]
+  set clear [new_cell BUFx4_ASAP7_75t_R eco_${bank}_flag_clear_buffer flag_wdata_in\[$bank\]_reg A $clear]
   set flag_n [pin_net spare_${bank}_sdfhx1_1 QN]
   set keep_n [use_spare $bank oa21x2 A1 $flag_n A2 $clear B $carry_n]
-  set reset [use_spare $bank invx1 A $resets]
+  # the reset from a new driver on the copy of its tree that passes nearest
+  # the bank with slew to spare, so that no reset net takes a long new wire
+  lassign [nearest_copy $reset_n spare_${bank}_sdfhx1_1 $reset_slew_limit] reset inverted near
+  set reset [new_cell [expr {$inverted ? "BUFx2_ASAP7_75t_R" : "INVx1_ASAP7_75t_R"}] eco_${bank}_reset [string map {\\ {}} $near] A $reset]
   set flag_next [use_spare $bank nor2x1 A $keep_n B $reset]
   spare_flop $bank 1 $unit.carry_flag_reg $flag_next
 
@@ -103,7 +116,7 @@ foreach pattern $dont_use_cells {
   set_dont_use [get_lib_cells $pattern]
 }
 estimate_parasitics -placement
-set pin_data [lmap bank [lsort -integer [array names flag_data]] {set flag_data($bank)}]
+set pin_data [concat {*}[lmap bank [lsort -integer [array names flag_data]] {set flag_data($bank)}]]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets $pin_data]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap

@@ -436,3 +436,39 @@ proc eco_finish {{chains 1}} {
     write_scan_chains $build_dir/scan_chains.txt
   }
 }
+
+# the copy of a net, through buffers and inverters, that passes nearest to
+# an instance and whose pins all have slew under a limit: the net, its
+# polarity against the net (1 where inverted) and the instance on it
+# nearest the target
+proc nearest_copy {net near slew_limit} {
+  lassign [[find_inst $near] getLocation] x y
+  set best {}
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending candidate parity]
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$candidate getName]]] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$slew < $slew_limit && (![llength $best] || $distance < [lindex $best 3])} {
+        set best [list $candidate $parity [$inst getName] $distance]
+      }
+      if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet] $parity
+      } elseif {[string match INV* $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "eco: no copy of [$net getName] has slew under $slew_limit"
+  }
+  lrange $best 0 2
+}
