@@ -113,8 +113,45 @@ to the four-state reset simulation below.
    * - ``+test=credits``
      - Four-bucket blocks into one slice at four updates a cycle, right
        after a minimum core reset and throughout a long drain with
-       ``rec_ready`` high 40% of the time.
-     - DR-8, R2-3
+       ``rec_ready`` high 40% of the time. Two walks while the drain passes
+       one slice: one whose blocks nearly all go to that slice
+       (``FIGURE held_blocks_per_cycle``), and one that leaves that slice
+       short of credits while most groups go to the other slices
+       (``FIGURE contention_blocks_per_cycle``, below).
+     - DR-8, R2-3, ECO B
+
+ECO B's gain is shown by the contended-slice walk of ``+test=credits``. A
+chain of 65 blocks is walked while the drain passes slice 1: 20 one-bucket
+blocks into bank 0 of slice 1, which falls behind because the drain takes one
+of its cycles in six, then 7 four-bucket blocks into banks 0 to 3 of slice 1,
+which queue behind them, then four-bucket blocks for slices 0, 2 and 3 in
+turn. After the seventh four-bucket block slice 1 has fewer than four credits
+but enough for that block. The base then stalls every group until slice 1 is
+back at four credits, and the ECO revision stalls none, because the groups
+that follow do not address slice 1. The ECO bench fails the case below one
+block a cycle, and that check fails when the ECO bench is run against the
+base RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - ``contention_blocks_per_cycle``
+     - 0.9719 (554 blocks in 570 cycles)
+     - 1.0000 (570 blocks in 570 cycles)
+   * - ``held_blocks_per_cycle``
+     - 0.9474
+     - 0.9544
+
+The figures are from ``signoff run --only lock,design,bench`` on each
+revision's top configuration, and seeds 1 to 12 give the same two contention
+figures. The gain is small, about two cycles for each pass of the chain,
+because a slice that is short for longer sets the rate through its banks in
+both revisions. The margin of the ECO check is thin: the last four-bucket
+block found 5 or 6 credits, so a change to the chain or to the drain's timing
+can make the case stall under the ECO rule as well.
 
 At commit 9561c72 the twelve runs, with the seeds and clock settings of the
 top's sign-off configuration, pass in Verilator 5.046. In ``+test=workload``
@@ -570,12 +607,6 @@ Not covered yet
   three buckets through the drain) and checked by the drained words, but the
   distances themselves are confirmed only at the slice's pins, where the
   slice bench places them cycle by cycle.
-* ECO B's benefit. With one slice held by drains and same-bank traffic,
-  ``FIGURE held_blocks_per_cycle`` is 0.9474 in the base and 0.9544 in the
-  ECO revision. No bench case was found whose rate the base misses and the
-  ECO revision meets, because while the held slice is saturated its banks set
-  the rate in both revisions. The rule itself is checked by the credit
-  model's ECO B variant and by equivalence with the patched RTL.
 * The time from a core reset to core-ready, to the cycle.
 
 The unit benches in ``tb/unit`` are not part of the sign-off runs, and this

@@ -1,6 +1,6 @@
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -1570,6 +1570,9 @@
+@@ -1601,6 +1601,9 @@
        figure("steady_end_ns", end_ns);
        figure("blocks_per_cycle", rate);
        note($sformatf("workload: %0d blocks in %0.0f cycles", end_count - start_count, window));
@@ -10,7 +10,7 @@
  
        steady_begin();
        steady_slot(0, 0);
-@@ -2601,6 +2604,15 @@
+@@ -2632,6 +2635,15 @@
        traffic_busy = 0;
      endtask
  
@@ -26,12 +26,24 @@
      // The walk rate while a drain holds the banks of the held slice and bursts fill its queue. Events come
      // slower than the chain needs them at one block a cycle, so the walker is never short of events, and too
      // few to fill the event queue at a quarter of that rate. Intervals end at their 32-block limit.
-@@ -2640,6 +2652,8 @@
+@@ -2671,6 +2683,8 @@
        figure("held_blocks_per_cycle", rate);
        note($sformatf("held slice %0d: %0d blocks in %0.0f cycles", HELD_SLICE, end_count - start_count,
                       (end_ns - start_ns) / clk_period_ns));
 +      if (rate < held_bound())
 +        fail($sformatf("held slice: %0.4f blocks a cycle, below %0.4f", rate, held_bound()));
+       stop_traffic();
+       wait_drain(60.0);
+ 
+@@ -2727,6 +2741,11 @@
+       figure("contention_blocks_per_cycle", rate);
+       note($sformatf("contended slice %0d: %0d blocks in %0.0f cycles", CONTENTION_SLICE, end_count - start_count,
+                      (end_ns - start_ns) / clk_period_ns));
++      // Only the quads need four credits of the contended slice, and the last of them still finds four, so no
++      // group waits and the walker keeps one block a cycle.
++      if (real'(end_count - start_count) < (end_ns - start_ns) / clk_period_ns - 0.5)
++        fail($sformatf("contended slice: %0d blocks in %0.0f cycles, below one block a cycle", end_count - start_count,
++                       (end_ns - start_ns) / clk_period_ns));
        stop_traffic();
        wait_drain(60.0);
  

@@ -49,6 +49,12 @@ module tre_tb;
   localparam int HELD_PERIOD = 16;
   localparam int HELD_BURST = 15;
   localparam int HELD_WINDOW = 500;
+  localparam int REGION_CONTENTION = 'hB00;
+  localparam int CONTENTION_FALLS = 64;
+  localparam int CONTENTION_SLICE = 1;
+  localparam int CONTENTION_SINGLES = 20;
+  localparam int CONTENTION_QUADS = 7;
+  localparam int CONTENTION_WINDOW = 500;
 
   // hot buckets of the same-bucket run
   localparam int HOT_BUCKET = 1 * SLICE_BUCKETS + 5 * BANKS + 3;
@@ -1001,6 +1007,33 @@ module tre_tb;
       end
       add_record(REGION_HELD + HELD_FALLS, KIND_JUMP, 64, 0, bucket_of(0, random_below(WORDS - 1), 0), REGION_HELD);
       add_region(REGION_HELD, HELD_FALLS + 1);
+    endfunction
+
+    // fall-through blocks closed by a jump back, so one event walks CONTENTION_FALLS + 1 blocks. A run of
+    // one-bucket blocks into bank 0 of the contended slice, which that bank falls behind on while a drain takes
+    // one of its cycles in BANKS, then a few four-bucket blocks into the same slice, then four-bucket blocks for
+    // the other slices in turn to the end of the chain.
+    function void build_contention_region();
+      int other;
+      int slice;
+      other = 0;
+      for (int j = 0; j < CONTENTION_FALLS; j++) begin
+        if (j < CONTENTION_SINGLES) begin
+          add_record(REGION_CONTENTION + j, KIND_FALL, 16, 0, bucket_of(CONTENTION_SLICE, random_below(WORDS - 1), 0),
+                     0);
+        end else if (j < CONTENTION_SINGLES + CONTENTION_QUADS) begin
+          add_record(REGION_CONTENTION + j, KIND_FALL, 64, 0, bucket_of(CONTENTION_SLICE, random_below(WORDS - 1), 0),
+                     0);
+        end else begin
+          slice = other < CONTENTION_SLICE ? other : other + 1;
+          other = (other + 1) % (SLICES - 1);
+          add_record(REGION_CONTENTION + j, KIND_FALL, 64, 0,
+                     bucket_of(slice, random_below(WORDS - 1), random_below(BANKS)), 0);
+        end
+      end
+      add_record(REGION_CONTENTION + CONTENTION_FALLS, KIND_JUMP, 64, 0,
+                 bucket_of((CONTENTION_SLICE + 1) % SLICES, random_below(WORDS - 1), 0), REGION_CONTENTION);
+      add_region(REGION_CONTENTION, CONTENTION_FALLS + 1);
     endfunction
 
     // APB master: inputs change at the falling pclk edge, outputs are sampled just before the rising one
@@ -2583,7 +2616,7 @@ module tre_tb;
       end
     endtask
 
-    // one event every gap cycles, each walking the whole chain of the held region
+    // one event every gap cycles, each walking the whole chain that the walk is in
     task feed_held(int gap);
       traffic_busy = 1;
       while (traffic_run) begin
@@ -2653,10 +2686,67 @@ module tre_tb;
       if (model.event_overflow) fail("stimulus: the held-slice events overflowed the event queue");
     endtask
 
+    // The walk rate while the contended slice is short of credits and most groups go to the other slices. The
+    // singles leave a few entries waiting for bank 0 behind the drain and the quads queue behind them, so their
+    // credits come back one a cycle and the last quad leaves the slice fewer than four. Groups for the other
+    // slices follow. Events come as in the held-slice case.
+    task contended_slice();
+      real start_ns;
+      real end_ns;
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      real rate;
+
+      ready_percent = 100;
+      steady_begin();
+      steady_slot(0, 0);
+      gen_sync(REGION_CONTENTION, 0);
+      steady_end();
+      start_drain();
+      while (drain_next >= 0 && drain_next < CONTENTION_SLICE * SLICE_BUCKETS - 4 * FRAME_BUCKETS) @(negedge clk);
+      for (int n = 0; n < 4; n++) begin
+        steady_begin();
+        steady_slot(0, 0);
+        gen_step();
+        steady_end();
+      end
+      traffic_run = 1;
+      fork
+        feed_held((CONTENTION_FALLS + 1) * 4 / 5);
+      join_none
+      while (drain_next >= 0 && drain_next < CONTENTION_SLICE * SLICE_BUCKETS) @(negedge clk);
+      reg_read(ADDR_BLOCKS, start_count);
+      start_ns = $realtime;
+      #(real'(CONTENTION_WINDOW) * clk_period_ns);
+      reg_read(ADDR_BLOCKS, end_count);
+      end_ns = $realtime;
+      if (drain_next < 0 || drain_next > (CONTENTION_SLICE + 1) * SLICE_BUCKETS - FIFO_WORDS - 2 * FRAME_BUCKETS)
+        fail($sformatf("stimulus: the drain left the contended slice inside the window (next bucket %0d)",
+                       drain_next));
+      rate = real'(end_count - start_count) / ((end_ns - start_ns) / clk_period_ns);
+      figure("contention_blocks_per_cycle", rate);
+      note($sformatf("contended slice %0d: %0d blocks in %0.0f cycles", CONTENTION_SLICE, end_count - start_count,
+                     (end_ns - start_ns) / clk_period_ns));
+      stop_traffic();
+      wait_drain(60.0);
+
+      // the events still queued walk a chain each
+      steady_begin();
+      steady_slot(0, 0);
+      gen_finish();
+      steady_end();
+      settle();
+      for (int i = 0; i < 40 && end_count != model.block_count; i++) reg_read(ADDR_BLOCKS, end_count);
+      check_counters("contended slice");
+      drain_and_check("contended slice, two drains against the reference");
+      if (model.event_overflow) fail("stimulus: the contended-slice events overflowed the event queue");
+    endtask
+
     task test_credits();
       boot();
       build_slice_region();
       build_held_region();
+      build_contention_region();
       load_map();
       gen_targets = '{REGION_SLICE};
       gen_taken_percent = 40;
@@ -2688,6 +2778,7 @@ module tre_tb;
       check_counters("one slice during a long drain");
       drain_and_check("two drains against the reference");
       held_slice();
+      contended_slice();
     endtask
 
   endclass
