@@ -66,6 +66,80 @@ removed a cause:
      - 35, reported and left to sign-off, whose routing, DRC and LVS checks
        pass on this database
      - not found; the markers lie beside new cells
+   * - 7
+     - the timing and slew fixes below (4a270dc)
+     - 31 after 64 passes, reported and left to sign-off, whose routing, DRC
+       and LVS checks pass
+     - as for attempt 6; nine of the markers are shorts in the router's
+       report, most on bank 3's new status inverter net, where sign-off's
+       DRC and LVS report nothing
+
+Attempt 6 routed, but missed setup, hold and slew at sign-off (below).
+Attempt 7 removed each cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss at attempt 6
+     - Cause
+     - Fix in attempt 7
+   * - setup -35.4 ps on 48 count bits
+     - three gates after the count's top sum bit: the carry ``NOR2`` (a
+       spare), an ``AND2`` with the kill that drove twelve bits, and the
+       ``OR2``, 164 ps in all
+     - the kill joins the forwarded top bit ahead of the adder (``OAI21``
+       and a spare ``NAND2``), so that one ``NOR2x2`` (SLVT) per twelve bits
+       follows the sum bit, then the ``OR2`` (SLVT)
+   * - hold -56.2 ps at the six pin registers, and no port buffer
+     - the registers took ``reg_wdata[7:2]`` straight from the pins
+     - a ``BUFx2`` at each pin, and hold repaired on those nets alone with
+       every other net held (30 buffers)
+   * - slew 0.61 ns at the status ``AO21`` inputs
+     - one ``NOR2xp33`` drove the six status gates
+     - ``NOR2x2``
+   * - slew 0.50 ns on the reset tree
+     - six spare inverters across the slice loaded the reset register's own
+       output
+     - each bank's flag reset comes from a new inverter or buffer on the copy
+       of the reset tree that passes nearest the bank with slew under 240 ps
+   * - slew 0.50 ns at the flag clears
+     - an ``OR3x1`` drove the six clear gates across the slice, and each pin
+       register's output ran to its bank
+     - ``OR3x4``, and each clear gate beside its pin register with a
+       ``BUFx4`` across the slice
+
+Before routing, the placement estimate of attempt 7 showed the count loop at
++48.7 ps and no slew miss. The route took 33 minutes at four threads, with
+two restarts on ``DRT-1231`` (``net709``, ``net2159``)::
+
+    eco: 256 cells added, 0 moved, 0 resized, 48 spares used, 551 nets to route
+    eco: attempt 1 left a pin without access, 1 nets routed again: net709
+    eco: attempt 2 left a pin without access, 1 nets routed again: net2159
+    eco: 31 routing markers left after 3 attempts, listed in eco_drc.rpt
+
+The add-and-forward loop, before and after the ECO, at SS on extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base (run 008)
+     - Attempt 6
+     - Attempt 7
+   * - ``select_memory_reg`` to ``ex_data`` (worst count bit)
+     - +62.3 ps
+     - -35.4 ps
+     - +51.8 ps
+   * - worst endpoint of the slice
+     - +62.3 ps (the loop)
+     - -35.4 ps (the loop)
+     - +5.5 ps (``cycle_carry_q_reg`` of bank 1, off the loop)
+
+The worst path of attempt 7 ends at a carry register, from the cycle sum's
+top bit through the three spare gates of the carry. It is off the loop, and
+its capture clock, the ungated leaf of the spare flops, comes 44 ps before
+the launching register's.
 
 Every attempt also stopped once or twice on ``[ERROR DRT-1231] Pin ... does
 not have access point`` on the scan enable of a flop that the ECO did not

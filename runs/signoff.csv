@@ -11,6 +11,19 @@ tre_slice,setup_slack_ns,0.062253
 tre_slice,synth_cells,21305
 tre_slice,timed_endpoints,17300
 tre_slice,wire_length_um,139063
+tre_slice-eco,cell_area_um2,3497.17
+tre_slice-eco,core_area_um2,10546.9
+tre_slice-eco,die_area_um2,11016
+tre_slice-eco,eco_cells,268
+tre_slice-eco,excepted_endpoints,0
+tre_slice-eco,exceptions,1
+tre_slice-eco,hold_slack_ns,0.010999
+tre_slice-eco,period_ns,1
+tre_slice-eco,power_mw,40.8029
+tre_slice-eco,setup_slack_ns,0.005468
+tre_slice-eco,synth_cells,21295
+tre_slice-eco,timed_endpoints,17348
+tre_slice-eco,wire_length_um,141531
 tre_top,bench_blocks_per_cycle,1
 tre_top,bench_cycles,68134
 tre_top,bench_held_blocks_per_cycle,0.9474
