@@ -150,32 +150,54 @@ three passes visit the whole slice even when only the ECO's nets are open.
 ECO B
 -----
 
-The group after the edge is the register's own output while the walker's
-clock gate is closed, and its input otherwise, which the script builds for
-the group's valid bit, the four slot valid bits and the eight slice bits.
-Each slice's takes of the next group are decoded and compared, as at least
-one, two, three or all four slots, with the low two bits of its next credit
-count while the upper bits are zero. An ``OR5`` of the four slices' shortfall
-and the inverted core-ready input drives the stall register. The six gates of
-the old rule lost their load and were swept.
+The group after the edge is the register's own output while the group is
+held, and its input otherwise, built for the group's valid bit, the four slot
+valid bits and the eight slice bits. Each slice's takes of the next group are
+decoded and compared, as at least one, two, three or all four slots, with the
+low two bits of its next credit count while the upper bits are zero. The six
+gates of the old rule lost their load and were swept.
 
-The script added 104 cells and used 16 of the top's 34 spares, moved and
-resized none, swept 6 and routed 185 nets again (``eco_report.txt``). The
-router needed no second attempt::
+Attempt 1 took the held condition from the walker clock gate's enable net,
+hung 26 new loads on it, and built the rule from minimum-size gates placed
+beside registers up to 36 um apart. Its stall path missed by 683 ps at
+sign-off (below), although its placement estimate had shown +134 ps. Attempt
+2 (b9d6803) removes each cause:
 
-    eco: 104 cells added, 0 moved, 0 resized, 16 spares used, 185 nets to route
-    [INFO DRT-0199]   Number of violations = 347.     (pass 0)
-    [INFO DRT-0199]   Number of violations = 38.      (pass 1)
-    [INFO DRT-0199]   Number of violations = 20.      (pass 2)
+.. list-table::
+   :header-rows: 1
+
+   * - Cause in attempt 1
+     - Attempt 2
+   * - the enable net starts at the clock gate's ``NAND2x1`` 70 um west of the
+       group register, and its 27 loads gave 496 ps of slew
+     - the held condition is formed again beside the group register from the
+       stall register's output and the copy of ``clear`` that passes nearest,
+       by two ``OR2x2`` (SLVT), one for each side of the thirteen selects
+   * - the credits were compared bit by bit near the stall register, after
+       the takes, in five levels
+     - each slice's "below one, two, three" flags and the OR of its upper
+       four bits are formed beside its counter, so that the latest count bit
+       (bit 5, about 1.28 ns) meets only an ``OR4``, an ``OA22`` and the final
+       ``NAND3``
+   * - ``OR5`` of the shortfalls and an inverted core-ready
+     - ``NAND3`` of two ``OA22`` and core-ready itself
+   * - minimum-size gates, placed beside far registers
+     - the takes beside the group register, the rule beside the stall
+       register, drivers of two and SLVT on the path
+
+The script added 103 cells, used 20 of the top's 34 spares, moved and resized
+none, swept the same 6 gates and routed 189 nets again. The route took 31
+minutes at four threads with no second attempt::
+
+    eco: 103 cells added, 0 moved, 0 resized, 20 spares used, 189 nets to route
+    [INFO DRT-0199]   Number of violations = 309.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 33.      (pass 1)
+    [INFO DRT-0199]   Number of violations = 23.      (pass 2)
     [INFO DRT-0199]   Number of violations = 0.
 
-The route took 25 minutes at four threads (peak 23.0 GB). The session that
-made the routed database loaded the base slice views, because the ECO
-slice's views did not exist yet; the script times nothing, so its cells,
-places and wires do not depend on them, and the ECO top was then finished and
-signed off with the ECO slice's views.
-
-The ECO top was filled and reported with the views of attempt 6's ECO slice.
+A scratch route of the same script with attempt 6's ECO slice views gave the
+same counts and +22.0 ps at SS, the base top's worst path, with the stall
+register off the worst list.
 
 Sign-off of the ECO revision
 ----------------------------

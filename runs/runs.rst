@@ -140,16 +140,6 @@ hold figures are before any hold repair.
      - 0 at global route
      - 0 (stock markers only)
      - 64.0% of the L's core with the slices and SRAMs
-   * - ECO B (009)
-     - b4e45a4 (script)
-     - ``tre_top``, ECO revision
-     - ECO routed, 0 markers
-     - not timed yet
-     - not timed yet
-     - not timed yet
-     - none
-     - 0 at detailed route
-     - 104 cells added, 0 moved
    * - ECO A, attempts 1 to 5 (009)
      - ae859d5 to b7891b3
      - ``tre_slice``, ECO revision
@@ -160,3 +150,43 @@ hold figures are before any hold repair.
      - none
      - 106, 97, 74, 45, 13 router markers
      - 184 to 208 cells added, 0 moved
+   * - ECO A, attempt 6 (009)
+     - 250a2d1
+     - ``tre_slice``, ECO revision
+     - sign-off
+     - -35.4
+     - -1,312
+     - -38.7 (FF), -56.2 (SS)
+     - none
+     - 35 router markers, sign-off DRC clean
+     - 220 of 365 added and moved
+   * - ECO A, attempt 7 (009)
+     - 4a270dc
+     - ``tre_slice``, ECO revision
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +5.5
+     - 0
+     - +11.0
+     - none
+     - 31 router markers, sign-off DRC clean
+     - 268 of 365 added and moved
+   * - ECO B, attempt 1 (009)
+     - b4e45a4
+     - ``tre_top``, ECO revision
+     - sign-off, ``--only equiv,frozen,goals,slack``
+     - -683.2
+     - -683.2
+     - +8.3
+     - none
+     - 0 at detailed route
+     - 104 of 714 added and moved
+   * - ECO B, attempt 2 (009)
+     - b9d6803
+     - ``tre_top``, ECO revision
+     - sign-off
+     - +22.0
+     - 0
+     - +8.3
+     - none
+     - 0 at detailed route
+     - 103 of 714 added and moved

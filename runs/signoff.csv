@@ -42,3 +42,23 @@ tre_top,setup_slack_ns,0.02437
 tre_top,synth_cells,44709
 tre_top,timed_endpoints,32862
 tre_top,wire_length_um,386710
+tre_top-eco,bench_blocks_per_cycle,1
+tre_top-eco,bench_contention_blocks_per_cycle,1
+tre_top-eco,bench_cycles,68134
+tre_top-eco,bench_held_blocks_per_cycle,0.9544
+tre_top-eco,bench_steady_end_ns,33854.7
+tre_top-eco,bench_steady_start_ns,29784.7
+tre_top-eco,cell_area_um2,6693.52
+tre_top-eco,core_area_um2,120769
+tre_top-eco,die_area_um2,122276
+tre_top-eco,eco_cells,103
+tre_top-eco,excepted_endpoints,348
+tre_top-eco,exceptions,7
+tre_top-eco,hold_slack_ns,0.008327
+tre_top-eco,max_delays_ns,1
+tre_top-eco,period_ns,1
+tre_top-eco,power_mw,194.001
+tre_top-eco,setup_slack_ns,0.022007
+tre_top-eco,synth_cells,44851
+tre_top-eco,timed_endpoints,32910
+tre_top-eco,wire_length_um,388228
