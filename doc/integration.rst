@@ -321,10 +321,10 @@ Measured figures
 ----------------
 
 Figures of the routed databases. The base is the rebuild of 53da67b from a
-clean checkout (run 008), the ECO revision the ECOs on it (run 009), which
-misses timing at both levels and is not signed off. Timing is
-on extracted parasitics with 5% OCV, and each top is timed with its own
-revision's slice views.
+clean checkout (run 008), the ECO revision ECO A's attempt 7 and ECO B's
+attempt 2 on it (run 009). Every level of both revisions gives SIGNOFF PASS
+with ``--release``. Timing is on extracted parasitics with 5% OCV, and each
+top is timed with its own revision's slice views.
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +337,17 @@ revision's slice views.
    * - cells in the final netlist
      - 24,335
      - 47,705
-     - 24,543
-     - 47,803
+     - 24,591
+     - 47,802
    * - worst setup slack, SS
      - +62.3 ps
      - +22.0 ps
-     - -35.4 ps, open
-     - -683.2 ps, open
+     - +5.5 ps
+     - +22.0 ps
    * - worst hold slack, FF
      - +10.7 ps
      - +8.3 ps
-     - -38.7 ps, open
+     - +11.0 ps
      - +8.3 ps
    * - clock insertion, mean at SS / TT / FF
      - 237.1 / 177.4 / 143.2 ps
@@ -358,14 +358,19 @@ revision's slice views.
      - 9.6 ps
      - 21.6 ps
      - 9.8 ps
-     - not run
+     - 21.6 ps
    * - static IR drop, worst rail
      - 0.39%
      - 1.43%
      - 0.39%
-     - not run
+     - 1.43%
    * - power, TT
      - 40.8 mW (``+test=drains``)
      - 193.8 mW (``+test=workload``, the four slices included)
      - 40.8 mW (``+test=drains``)
-     - not run
+     - 194.0 mW (``+test=workload``, the four slices included)
+   * - walk rate of the contended-slice case (``+test=credits``)
+     - none, the slice has no walker
+     - 0.9719 blocks a cycle
+     - none
+     - 1.0000 blocks a cycle

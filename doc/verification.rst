@@ -592,8 +592,35 @@ OpenSTA lacks).
      - VDD 0.341% + 1.431% = 1.772%, VSS 0.390% + 1.288% = 1.678%
      - pass
 
-The same checks on the ECO revision (``make own-eco-checks``) have not run
-yet, because its databases are not finished (run 009).
+The same checks on the ECO revision (``make own-eco-checks``), on ECO A's
+attempt 7 and ECO B's attempt 2 (run 009), all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result, ECO revision
+     - Verdict
+   * - flat timing, func, SS
+     - setup +5.6 ps inside a slice (a carry register), +22.0 ps at the top,
+       +154.2 ps across the levels; hold +29.4 ps
+     - pass
+   * - flat timing, every other mode and corner
+     - worst hold +8.3 ps (FF)
+     - pass
+   * - scan shift
+     - 0 of 133,848 samples wrong (slice), 0 of 790,317 (top with the four
+       slices, the six new pin registers on their chains)
+     - pass
+   * - four-state reset
+     - both levels known after reset
+     - pass
+   * - SLVT share
+     - slice 11.79%, top 6.14%, whole 9.94%
+     - pass
+   * - IR drop of both levels added
+     - VDD 0.341% + 1.433% = 1.774%, VSS 0.390% + 1.289% = 1.679%
+     - pass
 
 Not covered yet
 ---------------

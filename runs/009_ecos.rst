@@ -202,55 +202,115 @@ register off the worst list.
 Sign-off of the ECO revision
 ----------------------------
 
-``signoff run signoff/tre_slice_eco.toml`` on attempt 6's database
-(runs/excerpts/tre_slice_eco_signoff.txt)::
+Attempt 6's ECO slice failed sign-off on slack, electrical and record
+(27 passed), and attempt 1's ECO top was judged only with
+``--only equiv,frozen,goals,slack``, which failed on slack. Their causes are
+given above. Attempt 7 of ECO A and attempt 2 of ECO B pass, each run whole
+with ``--record`` and then with ``--release``, with ``signoff/pending`` empty:
 
-    FAIL  electrical   8 of 13 items passed
-            fail slew/func/SS: 27 pins over; worst eco_3_status/A1 0.6092 ns (at most 0.32)
-            fail port_buffers: 6 ports meet logic with no buffer or pad between: reg_wdata[2], ...
-    FAIL  slack        29 of 36 items passed
-            fail setup/func/SS: -0.035402 ns, g_bank[0].u_bank.select_memory_reg/QN to g_bank[0].u_bank.ex_data[12]_reg/D; 48 of 8598 endpoints miss
-            fail hold/func/SS: -0.056157 ns, reg_wdata[7] to flag_wdata_in[5]_reg/D; 6 of 8598 endpoints miss
-    ERROR record       runs/signoff.csv has no row for tre_slice-eco
-    SIGNOFF FAIL tre_slice-eco (not signed off): 27 passed; failed: slack, electrical, record
+.. list-table::
+   :header-rows: 1
 
-Equivalence with the resynthesized patched RTL passes, as do the frozen
-placement, clock tree, outline and pins, the goal on cells added and moved
-(220 counted by the sign-off command: 208 new cells and the 12 renamed spare
-flops, none moved; limit 365), routing, DRC, LVS, the benches, coverage,
-mutants and gate-level simulation. The failures have these causes:
+   * - Configuration
+     - Run
+     - Verdict
+     - Excerpt
+   * - ``tre_slice-eco``
+     - ``--record``
+     - SIGNOFF PASS, 29 passed
+     - runs/excerpts/tre_slice_eco_signoff.txt
+   * - ``tre_slice-eco``
+     - ``--release``
+     - SIGNOFF PASS, 30 passed
+     - runs/excerpts/tre_slice_eco_release.txt
+   * - ``tre_top-eco``
+     - ``--record``
+     - SIGNOFF PASS, 30 passed
+     - runs/excerpts/tre_top_eco_signoff.txt
+   * - ``tre_top-eco``
+     - ``--release``
+     - RELEASE_TOP_ECO
+     - runs/excerpts/tre_top_eco_release.txt
 
-* Hold at the six new pin registers (-56.2 ps at SS, -38.7 ps at FF). They
-  take ``reg_wdata[7:2]`` straight from the pins, with neither the input
-  buffer nor the hold buffers that the base flow gave ``reg_wdata[0]``'s
-  register. The port check flags the missing buffers.
-* Setup of 48 endpoints (-35.4 ps), the worst from
-  ``select_memory_reg`` to ``ex_data[12]_reg``. The forward selects now also
-  drive the new ``OA22`` and ``OA21``, and the saturation adds an OR level in
-  front of every count bit. The paths were not read further in this session.
-* Slew at the status gates: one ``NOR2xp33`` drives the six ``AO21`` of the
-  status read across the response register's row.
+.. list-table::
+   :header-rows: 1
 
-The next attempt repairs hold on the six pin nets alone, with every other net
-held (36 hold buffers, 244 cells added); it was being routed when this record
-was written. The setup and slew causes have no fix in a script yet.
+   * - Figure
+     - ECO slice
+     - ECO top
+   * - worst setup, SS
+     - +5.5 ps (carry register of bank 1)
+     - +22.0 ps (the base's decoder path)
+   * - worst hold, FF
+     - +11.0 ps
+     - +8.3 ps
+   * - cells added and moved (limit)
+     - 268 (365): 256 new cells and the 12 renamed spare flops, none moved
+     - 103 (714), none moved, 6 swept
+   * - nets routed again
+     - 580
+     - 225
+   * - placed cells
+     - 24,591
+     - 47,802
+   * - port skew, SS
+     - 9.8 ps
+     - 21.6 ps
+   * - static IR drop, worst rail
+     - 0.39% (VSS)
+     - 1.43% (VDD)
+   * - power, TT
+     - 40.8 mW (``+test=drains``)
+     - 194.0 mW (``+test=workload``)
 
-``signoff run signoff/tre_top_eco.toml --only equiv,frozen,goals,slack`` on
-the ECO top: equivalence with the resynthesized patched RTL passes, and the
-frozen placement, clock tree, outline and pins pass. Setup fails by 683 ps on
-the stall register::
+Equivalence with the resynthesized patched RTL, the frozen placement, clock
+tree, outline and pins, routing, DRC, LVS, the benches, coverage, mutants and
+gate-level simulation pass at both levels. The ECO top's bench prints
+``contention_blocks_per_cycle`` 1.0 and ``held_blocks_per_cycle`` 0.9544
+(doc/verification.rst).
 
-    u_front.clear_reg/QN                                      661.1
-    _77671_/Y (NAND2x1, the walker gate's enable, 27 loads)  1096.4   slew 495.8 ps
-    eco_held_..._group_slice_6_reg/Y (NOR2xp33)              1265.5
-    ...  eight more gates of the new rule
-    eco_stall/Y (OR5x1)                                      2176.3
-    slack                                                    -683.2
+The stall path, base and ECO revision, at SS on extracted parasitics:
+.. list-table::
+   :header-rows: 1
 
-The script hung 26 new loads on the walker clock gate's enable net, the
-critical net of the front end, and built the rule from minimum-size gates in
-ten levels. The placement-time estimate of the same path had shown +134 ps,
-because the load and wire of that net were far below what routing gave. A
-second attempt would take the held group from the group register through a
-buffer of its own, size the gates and reduce the levels; it was not made in
-this session.
+   * - Revision
+     - Slack at ``stall_reg/D``
+     - Worst path
+   * - base (run 008)
+     - +63.1 ps
+     - ``group_slice[3]_reg``, the credit adder and the old rule's six gates
+   * - ECO, attempt 1
+     - -683.2 ps
+     - ``clear_reg``, the clock gate's enable net and the new rule in ten
+       levels
+   * - ECO, attempt 2
+     - +68.2 ps
+     - ``group_slice[3]_reg``, the credit adder and the core-ready term into
+       the new ``NAND3``
+
+The figures come from ``report_checks -to u_distributor.stall_reg/D`` on
+each final database with its SPEF at the slow corner. In attempt 2 the new
+rule is no longer the stall register's worst input.
+
+The own checks of the ECO revision (``make own-eco-checks``, on the
+databases above) pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, SS
+     - setup +5.6 ps (inside a slice), +22.0 ps (top), +154.2 ps (across the
+       levels); hold +29.4 ps
+   * - flat timing, func, FF and TT; shift at SS, FF and TT
+     - hold +8.3 ps at FF; every setup and hold slack positive
+   * - scan shift
+     - 0 of 133,848 samples wrong (slice), 0 of 790,317 (top with the four
+       ECO slices, the six new pin registers on their chains)
+   * - four-state reset
+     - pass at both levels
+   * - SLVT share
+     - slice 11.79%, top 6.14%, whole 9.94%
+   * - IR drop of both levels added
+     - VDD 0.341% + 1.433% = 1.774%, VSS 0.390% + 1.289% = 1.679%

@@ -25,6 +25,7 @@ tre_slice-eco,synth_cells,21295
 tre_slice-eco,timed_endpoints,17348
 tre_slice-eco,wire_length_um,141531
 tre_top,bench_blocks_per_cycle,1
+tre_top,bench_contention_blocks_per_cycle,0.9719
 tre_top,bench_cycles,68134
 tre_top,bench_held_blocks_per_cycle,0.9474
 tre_top,bench_steady_end_ns,33854.7
