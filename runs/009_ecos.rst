@@ -229,7 +229,7 @@ with ``--record`` and then with ``--release``, with ``signoff/pending`` empty:
      - runs/excerpts/tre_top_eco_signoff.txt
    * - ``tre_top-eco``
      - ``--release``
-     - RELEASE_TOP_ECO
+     - SIGNOFF PASS, 31 passed
      - runs/excerpts/tre_top_eco_release.txt
 
 .. list-table::
@@ -262,6 +262,14 @@ with ``--record`` and then with ``--release``, with ``signoff/pending`` empty:
    * - power, TT
      - 40.8 mW (``+test=drains``)
      - 194.0 mW (``+test=workload``)
+
+The base was judged again with ``--release`` after the top bench gained the
+contended-slice case. The slice gave SIGNOFF PASS (29 passed). The top's
+first run passed every check but ``record``, because ``runs/signoff.csv`` had
+no row for the new figure ``bench_contention_blocks_per_cycle``.
+``signoff run --record --only bench,record`` added it (0.9719), and the next
+``--release`` run gave SIGNOFF PASS (30 passed,
+runs/excerpts/tre_top_release.txt).
 
 Equivalence with the resynthesized patched RTL, the frozen placement, clock
 tree, outline and pins, routing, DRC, LVS, the benches, coverage, mutants and

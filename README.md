@@ -17,62 +17,65 @@ the elbow, and the notch left empty for another block.
 
 ## Targets and results
 
-Two revisions share one outline and one set of pins: the base, and the ECO
-revision with ECO A (saturating counts and carry flags) in the four slices and
-ECO B (the walker stalls only for the slices that the next group addresses)
-in the top. Timing is at SS (setup) and FF (hold) with 5% OCV and the
-specification's uncertainty, on extracted parasitics of the routed databases.
-Every figure that crosses an SRAM rests on its typical-only view with a 10%
-derate and is an estimate. The RTL and both outlines are frozen (commit
-66f796d for the RTL; doc/specification.rst, "Freeze"). The base figures are
-from the rebuild of 53da67b from a clean checkout (runs/008), signed off with
-the configurations at d82671e; the ECO figures are from runs/009.
+This is release 1.0 of the block. Two revisions share one outline and one
+set of pins: the base, and the ECO revision with ECO A (saturating counts and
+carry flags) in the four slices and ECO B (the walker stalls only for the
+slices that the next group addresses) in the top. Timing is at SS (setup) and
+FF (hold) with 5% OCV and the specification's uncertainty, on extracted
+parasitics of the routed databases. Every figure that crosses an SRAM rests on
+its typical-only view with a 10% derate and is an estimate. The RTL and both
+outlines are frozen (commit 66f796d for the RTL; doc/specification.rst,
+"Freeze"). The base figures are from the rebuild of 53da67b from a clean
+checkout (runs/008), the ECO figures from ECO A's attempt 7 (4a270dc) and
+ECO B's attempt 2 (b9d6803) on those databases (runs/009).
 
 | Target | Required | Base | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | setup -35.4 ps on 48 endpoints, open | 008, 009 |
-| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | setup -683.2 ps on the stall register, open | 008, 009 |
-| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice -38.7 ps at the six new pin registers (-56.2 at SS), open; top +8.3 ps | 008, 009 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | not run | 008, `make own-checks` |
+| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | setup +5.5 ps, TNS 0 (a carry register; the add-and-forward loop +51.8 ps) | 008, 009 |
+| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | setup +22.0 ps, TNS 0 (stall register +68.2 ps, base +63.1 ps) | 008, 009 |
+| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice +11.0 ps, top +8.3 ps | 008, 009 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | worst setup +5.6 ps (inside a slice), +22.0 ps at the top, +154.2 ps across the levels; worst hold +8.3 ps (FF) | 008, 009, `make own-checks`, `make own-eco-checks` |
 | Slice registers against the top's | balanced | -11.9 to -0.2 ps flat, -11.5 to +0.2 ps on the views (SS) | as the base (tree frozen) | 008 |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | bench `+test=workload` |
+| ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | bench `+test=credits`, 009 |
 | Results against the reference model | exact | 12 top runs and 4 slice runs pass | 12 top runs and 4 slice runs pass | `make ci` |
-| ECO size | at most 1.5% of cells added or moved | | slice 220 of 365 (208 new, 12 renamed spare flops, none moved); top 104 of 714 | 009 |
+| ECO size | at most 1.5% of cells added or moved | | slice 268 of 365 (256 new, 12 renamed spare flops, none moved); top 103 of 714 (none moved, 6 swept) | 009 |
 | ECO equivalence | routed netlist equal to the patched RTL | | proved at both levels (`equiv`); frozen placement, clock tree, outline and pins pass | 009 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | 145,975 (4 x 24,543 + 47,803) | 008, 009 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | 146,166 (4 x 24,591 + 47,802) | 008, 009 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | runs/001 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | runs/002 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | `make own-checks` |
-| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | not run | `make own-checks` |
-| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top not run | 008, 009 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | | `make ci` |
-| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | | `make ci` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | slice SIGNOFF FAIL (slack, electrical, record; 27 passed); top not run whole (equiv and frozen pass, slack fails) | 008, 009 |
+| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | slice 11.8%, top 6.1%, whole 9.9% | `make own-checks`, `make own-eco-checks` |
+| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | 008, 009 |
+| Power, TT | | slice 40.8 mW, top 193.8 mW with the slices | slice 40.8 mW, top 194.0 mW | 008, 009 |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | `make ci`, 009 |
+| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 26 of 30 and 19 of 20 | `make ci`, 009 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | SIGNOFF PASS at both levels with `--release` | 008, 009 |
 
 ## Status
 
-The base revision is signed off. Both levels were rebuilt from a clean
-checkout (53da67b) with one `make signoff`, and `signoff run --release` gives
-SIGNOFF PASS on the slice (29 checks) and on the top (30 checks) with nothing
-pending for them. The own checks pass on the base (runs/008). The flow faults
-behind run 007's thin margins were fixed at their causes: the top's tree now
-meets the slices' registers as flat timing sees them (within 12 ps, the views
-and flat timing agreeing within 0.5 ps), the repair stage routes only the nets
-that it changed, and hold at FF is +8.3 ps.
+Release 1.0: both revisions are signed off. `signoff run --release` gives
+SIGNOFF PASS on all four configurations with signoff/pending empty: the base
+slice (29 checks) and top (30 checks), and the ECO slice (30)
+and top (31). Each ECO is proved equivalent to its patched RTL,
+with 268 of 365 and 103 of 714 cells added and moved. The own checks pass on
+both revisions, and `make handoff` writes the views of both
+(doc/integration.rst).
 
-The ECO revision is not signed off, so release 1.0 is not made. ECO A and
-ECO B are patches in eco/, proved (bank proofs on z3, the credit model's ECO
-B variant) and tested by the patched benches, and their scripts make them on
-the routed databases within the size limits, each routed netlist proved
-equivalent to its patched RTL. Timing closure failed at both levels: the ECO
-slice misses setup by 35.4 ps and hold by 56.2 ps at its six new pin
-registers, and the ECO top misses setup by 683 ps on the stall path
-(signoff/pending, and runs/009 with the cause of each). The ECO own checks
-and the hand-off views were not run.
+The base's levels were rebuilt from a clean checkout (53da67b) with one
+`make signoff` (runs/008). The ECO revision was made by its scripts on that
+build's databases and judged there; `make signoff` from a clean checkout with
+the ECOs included has not been run in one pass (runs/009).
 
-Open: the ECO revision's timing, its whole sign-off, own checks and
-hand-off; a bench case whose rate shows ECO B's gain (doc/verification.rst,
-"Not covered yet").
+Open and known weak points:
+
+* ECO A's route leaves 31 router markers beside new cells after three
+  attempts. The sign-off command's DRC and LVS pass on the ECO slice.
+* The ECO slice's worst setup is +5.5 ps, on a carry register off the
+  add-and-forward loop.
+* ECO B's gain in the bench is small (about two cycles for each pass of the
+  test chain), and the ECO bench's one-block-a-cycle check on that case has
+  a thin margin (doc/verification.rst).
 
 ## Use
 
