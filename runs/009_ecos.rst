@@ -278,6 +278,7 @@ gate-level simulation pass at both levels. The ECO top's bench prints
 (doc/verification.rst).
 
 The stall path, base and ECO revision, at SS on extracted parasitics:
+
 .. list-table::
    :header-rows: 1
 
