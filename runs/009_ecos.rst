@@ -323,3 +323,11 @@ databases above) pass:
      - slice 11.79%, top 6.14%, whole 9.94%
    * - IR drop of both levels added
      - VDD 0.341% + 1.433% = 1.774%, VSS 0.390% + 1.289% = 1.679%
+
+``make signoff`` on a clean checkout at 8cc6e0d, with the build folder of
+the clean rebuild and the ECOs, rebuilt nothing (every stage's inputs were
+unchanged in content), ran ``signoff run`` whole on the base slice and top
+and the ECO slice and top (SIGNOFF PASS each, 28, 29, 29 and 30 passed, with
+``lock`` not applicable because that checkout has no lock to compare) and
+every own check of both revisions, and ended with "make signoff: every step
+passed" (runs/excerpts/make_signoff_both.txt).

@@ -62,10 +62,16 @@ with 268 of 365 and 103 of 714 cells added and moved. The own checks pass on
 both revisions, and `make handoff` writes the views of both
 (doc/integration.rst).
 
-The base's levels were rebuilt from a clean checkout (53da67b) with one
-`make signoff` (runs/008). The ECO revision was made by its scripts on that
-build's databases and judged there; `make signoff` from a clean checkout with
-the ECOs included has not been run in one pass (runs/009).
+The base's levels were rebuilt from a clean checkout (53da67b) with an
+empty build folder by one `make signoff` (runs/008), and the ECO revision was
+made by `make` on those databases. One `make signoff` on a clean checkout
+(8cc6e0d) with that build folder, every stage up to date by content, then ran
+`signoff run` whole on all four configurations (SIGNOFF PASS each, with
+`lock` not applicable outside the project's workspace) and every own check of
+both revisions, and ended "every step passed"
+(runs/excerpts/make_signoff_both.txt). A rebuild of both revisions from an
+empty build folder in one pass has not been run; it takes about six hours at
+four threads.
 
 Open and known weak points:
 
