@@ -70,8 +70,7 @@ made by `make` on those databases. One `make signoff` on a clean checkout
 `lock` not applicable outside the project's workspace) and every own check of
 both revisions, and ended "every step passed"
 (runs/excerpts/make_signoff_both.txt). A rebuild of both revisions from an
-empty build folder in one pass has not been run; it takes about six hours at
-four threads.
+empty build folder in one pass has not been run.
 
 Open and known weak points:
 
