@@ -5,9 +5,24 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+# the derivative at eight banks builds by the same rules in a folder of its
+# own, from its own design files and sign-off configurations
+VARIANT ?= base
+ifeq ($(VARIANT),b8)
+BUILD := build/b8
+SLICE_DESIGN := designs/tre_slice_b8.json
+TOP_DESIGN := design_b8.json
+SIGNOFF_NAME := _b8
+else
 BUILD := build
+SLICE_DESIGN := designs/tre_slice.json
+TOP_DESIGN := design.json
+SIGNOFF_NAME :=
+endif
+
 SLICE := $(BUILD)/tre_slice
-SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tre_slice.json"))["files"]))')
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_DESIGN)"))["files"]))')
+PACKAGE := $(firstword $(SLICE_RTL))
 SLICE_SDC := sdc/tre_slice.sdc
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl
 SLICE_COMMON := $(FLOW_COMMON) flow/slice/settings.tcl flow/slice/open.tcl $(SLICE_SDC)
@@ -38,11 +53,11 @@ all: slice-place
 
 $(TOOLS): FORCE
 	@mkdir -p $(@D)
-	@{ yosys -V; openroad -version; echo $(FLOW_HOME); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { yosys -V; openroad -version; echo $(FLOW_HOME); } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # synthesis
-$(SLICE)/synth.key: $(SLICE_RTL) flow/synth.tcl flow/settings.tcl designs/tre_slice.json $(TOOLS) FORCE
+$(SLICE)/synth.key: $(SLICE_RTL) flow/synth.tcl flow/settings.tcl $(SLICE_DESIGN) $(TOOLS) FORCE
 	$(stage_key)
 
 $(SLICE)/synth.v: $(SLICE)/synth.key
@@ -157,6 +172,9 @@ $(SLICE)/final.odb: $(SLICE)/final.key
 
 slice-final: $(SLICE)/final.odb
 
+# written beside the database by the same stage
+$(SLICE)/final.spef $(SLICE)/final.v $(SLICE)/final.def: $(SLICE)/final.odb ;
+
 # GDS by the flow's def2stream, cells kept as instances. The technology
 # file's LEF paths count from the DEF's folder, so it is generated there.
 # The SRAM has no layout, so its cell is allowed to stay empty.
@@ -177,7 +195,7 @@ $(SLICE)/final.png: $(SLICE)/final.gds flow/slice/picture.py
 slice-gds: $(SLICE)/final.gds $(SLICE)/final.png
 
 slice-signoff: $(SLICE)/synth.v $(SLICE)/final.odb $(SLICE)/final.gds
-	signoff run signoff/tre_slice.toml -j 4 --out $(BUILD)/signoff/tre_slice
+	signoff run signoff/tre_slice$(SIGNOFF_NAME).toml -j 4 --out $(BUILD)/signoff/tre_slice$(SIGNOFF_NAME)
 
 # checks that run on every call, whether or not a stage was rebuilt
 slice-check: $(SLICE)/gpl.odb
@@ -190,6 +208,7 @@ ci-flow: slice-check
 clean-slice:
 	rm -rf $(SLICE)
 
+-include flow/derivative.mk
 -include flow/top.mk
 -include flow/ci.mk
 -include flow/eco.mk

@@ -90,6 +90,8 @@ $(ECO_SLICE)/final.odb: $(ECO_SLICE)/final.key
 
 eco-slice: $(ECO_SLICE)/final.odb
 
+$(ECO_SLICE)/final.spef $(ECO_SLICE)/final.v $(ECO_SLICE)/final.def: $(ECO_SLICE)/final.odb ;
+
 $(ECO_SLICE)/klayout.lyt: $(SLICE_PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -101,7 +103,14 @@ $(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb $(ECO_SLICE)/klayout.lyt
 		-rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_SLICE)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_SLICE)/gds.log)
 
-eco-slice-gds: $(ECO_SLICE)/final.gds
+# layout picture with the ECO's new cells marked
+$(ECO_SLICE)/final.png: $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.odb eco/picture_cells.tcl eco/picture.py
+	$(call run_logged,ECO_DB=$(ECO_SLICE)/final.odb ECO_REPORT=$(ECO_SLICE)/eco_report.txt ECO_BOXES=$(ECO_SLICE)/eco_cells.txt \
+		openroad -exit -no_init eco/picture_cells.tcl,$(ECO_SLICE)/picture_cells.log)
+	$(call run_logged,klayout -zz -r eco/picture.py -rd layout=$< -rd boxes=$(ECO_SLICE)/eco_cells.txt \
+		-rd png=$@ -rd width=800 -rd height=1377,$(ECO_SLICE)/picture.log)
+
+eco-slice-gds: $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png
 
 eco-slice-signoff: $(ECO_SLICE)/synth.v $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds
 	signoff run signoff/tre_slice_eco.toml -j 4 --out $(BUILD)/signoff/tre_slice_eco
@@ -132,7 +141,7 @@ $(ECO_TOP)/eco.key: $(TOP)/repair.odb eco/eco_b.tcl $(ECO_COMMON) $(ECO_TOP_LATE
 
 $(ECO_TOP)/repair.odb: $(ECO_TOP)/eco.key
 	@rm -f $@
-	$(call run_logged,BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/repair.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
+	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/repair.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
 	@cp $(TOP)/scan_chains.txt $(ECO_TOP)/scan_chains.txt
 	@head -n 7 $(ECO_TOP)/eco_report.txt
 

@@ -1,6 +1,6 @@
 OWN := $(BUILD)/owncheck
-SIGNOFF_SLICE := $(BUILD)/signoff/tre_slice
-SIGNOFF_TOP := $(BUILD)/signoff/tre_top
+SIGNOFF_SLICE := $(BUILD)/signoff/tre_slice$(SIGNOFF_NAME)
+SIGNOFF_TOP := $(BUILD)/signoff/tre_top$(SIGNOFF_NAME)
 
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast typical
@@ -14,20 +14,63 @@ SIGNOFF_ECO_TOP := $(BUILD)/signoff/tre_top_eco
 OWN_ECO_FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),own-eco-flat-$(mode)-$(corner)))
 OWN_ECO_CHECKS := $(OWN_ECO_FLAT) own-eco-scan-slice own-eco-scan-top own-eco-xcheck-slice own-eco-xcheck-top own-eco-vt own-eco-ir
 
-# both levels of both revisions to GDS, the sign-off command on each, then
-# the own checks. Every step runs even after another failed, except those
-# that need a build that failed, and each slice's run comes first because
-# its top's levels check reads it.
-SIGNOFF_STEPS := slice-gds top-gds slice-signoff top-signoff $(OWN_CHECKS) \
-	eco-slice-gds eco-top-gds eco-slice-signoff eco-top-signoff $(OWN_ECO_CHECKS)
+# every released configuration to GDS, the sign-off command on each, then
+# the own checks, with independent levels side by side at four threads each.
+# A sign-off run's exit status is kept in a file rather than failing its
+# step, so that the runs after it go on, and the summary reads them all.
+# Each slice's run comes before its top's, whose levels check reads it.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+STAGE_TIMES := $(BUILD)/stage_times.txt
 
-.PHONY: signoff own-checks own-eco-checks $(OWN_CHECKS) $(OWN_ECO_CHECKS)
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	@start=$$(date +%s); status=0; \
+	signoff run $(1) -j 4 --out $(2) > $(2).log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/$(notdir $(2)); \
+	tail -n 2 $(2).log; \
+	echo "signoff $(notdir $(2)): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(STAGE_TIMES)
+endef
+
+.PHONY: signoff signoff-steps product-steps eco-steps step-slice-signoff step-top-signoff \
+	step-eco-slice-signoff step-eco-top-signoff
+
+step-slice-signoff: slice-gds
+	$(call signoff_step,signoff/tre_slice$(SIGNOFF_NAME).toml,$(BUILD)/signoff/tre_slice$(SIGNOFF_NAME))
+
+step-top-signoff: top-gds step-slice-signoff
+	$(call signoff_step,signoff/tre_top$(SIGNOFF_NAME).toml,$(BUILD)/signoff/tre_top$(SIGNOFF_NAME))
+
+step-eco-slice-signoff: eco-slice-gds
+	$(call signoff_step,signoff/tre_slice_eco.toml,$(BUILD)/signoff/tre_slice_eco)
+
+step-eco-top-signoff: eco-top-gds step-eco-slice-signoff
+	$(call signoff_step,signoff/tre_top_eco.toml,$(BUILD)/signoff/tre_top_eco)
+
+# one product's levels, runs and own checks, in its own build folder
+product-steps: slice-gds top-gds step-slice-signoff step-top-signoff $(OWN_CHECKS)
+
+eco-steps: eco-slice-gds eco-top-gds step-eco-slice-signoff step-eco-top-signoff $(OWN_ECO_CHECKS)
+
+# the derivative first, since its chain is the longest
+signoff-steps: b8-product-steps product-steps eco-steps
+
+SIGNOFF_RUNS := build/signoff/status/tre_slice build/signoff/status/tre_top \
+	build/signoff/status/tre_slice_eco build/signoff/status/tre_top_eco \
+	build/b8/signoff/status/tre_slice_b8 build/b8/signoff/status/tre_top_b8
 
 signoff:
-	@if $(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS); then \
+	@start=$$(date +%s); \
+	rm -rf build/signoff/status build/b8/signoff/status; \
+	steps=0; $(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps SIGNOFF_ORDER=1 || steps=1; \
+	runs=0; for run in $(SIGNOFF_RUNS); do \
+		if [ "$$(cat $$run 2>/dev/null)" != 0 ]; then echo "make signoff: $$(basename $$run) did not give SIGNOFF PASS"; runs=1; fi; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s at -j$(SIGNOFF_JOBS)" | tee -a build/stage_times.txt; \
+	if [ $$steps = 0 ] && [ $$runs = 0 ]; then \
 		echo "make signoff: every step passed"; \
 	else \
-		echo "make signoff: a step failed, see the lines above and $(OWN)"; \
+		echo "make signoff: a step failed, see the lines above, build/owncheck and build/b8/owncheck"; \
 		exit 1; \
 	fi
 
@@ -64,10 +107,10 @@ own-scan-top: $(TOP)/final.odb $(SLICE)/final.odb
 
 # four-state reset simulation of the final netlists
 own-xcheck-slice: $(SLICE)/final.odb
-	scripts/xcheck.sh -o $(OWN)/xcheck/tre_slice-final tre_slice $(SLICE)/final.v
+	scripts/xcheck.sh -p $(PACKAGE) -o $(OWN)/xcheck/tre_slice-final tre_slice $(SLICE)/final.v
 
 own-xcheck-top: $(TOP)/final.odb $(SLICE)/final.odb
-	scripts/xcheck.sh -o $(OWN)/xcheck/tre_top-final tre_top $(TOP)/final.v $(SLICE)/final.v
+	scripts/xcheck.sh -p $(PACKAGE) -o $(OWN)/xcheck/tre_top-final tre_top $(TOP)/final.v $(SLICE)/final.v
 
 # threshold share of each level's cells
 own-vt: $(TOP)/final.odb $(SLICE)/final.odb
@@ -83,7 +126,7 @@ own-outline: $(TOP)/final.odb
 # IR drop of both levels added per rail, from the sign-off runs of the
 # current databases. The runs are no prerequisites, because a run that fails
 # elsewhere still gives its IR figures.
-own-ir:
+own-ir: $(if $(SIGNOFF_ORDER),step-slice-signoff step-top-signoff)
 	@mkdir -p $(OWN)/ir
 	python3 scripts/ir_drop_sum.py --current $(SIGNOFF_SLICE)/report.json $(SIGNOFF_TOP)/report.json | tee $(OWN)/ir/ir_drop_sum.txt
 
@@ -111,6 +154,6 @@ own-eco-vt: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
 	@mkdir -p $(OWN_ECO)/vt
 	tclsh scripts/vt_share.tcl $(ECO_TOP)/final.v $(ECO_SLICE)/final.v | tee $(OWN_ECO)/vt/vt_share.txt
 
-own-eco-ir:
+own-eco-ir: $(if $(SIGNOFF_ORDER),step-eco-slice-signoff step-eco-top-signoff)
 	@mkdir -p $(OWN_ECO)/ir
 	python3 scripts/ir_drop_sum.py --current $(SIGNOFF_ECO_SLICE)/report.json $(SIGNOFF_ECO_TOP)/report.json | tee $(OWN_ECO)/ir/ir_drop_sum.txt

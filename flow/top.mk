@@ -1,5 +1,4 @@
 TOP := $(BUILD)/tre_top
-TOP_DESIGN := design.json
 TOP_RTL := $(if $(wildcard $(TOP_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 TOP_SDC := sdc/tre_top.sdc
 
@@ -153,9 +152,13 @@ top-grt: $(TOP)/grt.odb
 $(TOP)/route.key: $(TOP)/grt.odb flow/top/route.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
+# a top's detailed route takes about 24 GB, so only one runs at a time
+# across every build folder
+ROUTE_LOCK := build/.top_route.lock
+
 $(TOP)/route.odb: $(TOP)/route.key
 	@rm -f $@
-	$(call top_openroad,flow/top/route.tcl,route)
+	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/route.tcl,$(TOP)/route.log)
 
 top-route: $(TOP)/route.odb
 
@@ -211,4 +214,4 @@ $(TOP)/final.png: $(TOP)/final.gds flow/top/picture_routed.py
 top-gds: $(TOP)/final.gds $(TOP)/final.png
 
 top-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/tre_top.toml -j 4 --out $(BUILD)/signoff/tre_top
+	signoff run signoff/tre_top$(SIGNOFF_NAME).toml -j 4 --out $(BUILD)/signoff/tre_top$(SIGNOFF_NAME)

@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: scripts/xcheck.sh [-r rtl_dir] [-o out_dir] tre_top|tre_slice [netlist.v ...]
-# without netlists the level's rtl is simulated
+# usage: scripts/xcheck.sh [-r rtl_dir] [-p package.sv] [-o out_dir] tre_top|tre_slice [netlist.v ...]
+# without netlists the level's rtl is simulated. The package, by default the
+# one in rtl_dir, sets the bank count of the bench's probes.
 set -eu
 
 usage() {
-  echo "usage: $0 [-r rtl_dir] [-o out_dir] tre_top|tre_slice [netlist.v ...]" >&2
+  echo "usage: $0 [-r rtl_dir] [-p package.sv] [-o out_dir] tre_top|tre_slice [netlist.v ...]" >&2
   exit 2
 }
 
@@ -16,15 +17,18 @@ fail() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 rtl_dir=$root/rtl
+package=
 out_dir=
-while getopts r:o: option; do
+while getopts r:p:o: option; do
   case $option in
     r) rtl_dir=$OPTARG ;;
+    p) package=$OPTARG ;;
     o) out_dir=$OPTARG ;;
     *) usage ;;
   esac
 done
 shift $((OPTIND - 1))
+package=${package:-$rtl_dir/tre_pkg.sv}
 [ $# -ge 1 ] || usage
 level=$1
 shift
@@ -49,7 +53,7 @@ for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 kit=$flow_home/platforms/asap7/verilog/stdcell
-for file in "$rtl_dir/tre_pkg.sv" "$root/tests/cases/xcheck_tb.sv" "$root/tests/cases/xcheck_icg.sv" "$@"; do
+for file in "$package" "$root/tests/cases/xcheck_tb.sv" "$root/tests/cases/xcheck_icg.sv" "$@"; do
   [ -s "$file" ] || fail "missing $file"
 done
 iverilog -V 2>&1 | head -n 1 > "$log"
@@ -58,7 +62,7 @@ iverilog -V 2>&1 | head -n 1 > "$log"
 list=$out_dir/files.f
 if [ $mode = rtl ]; then
   {
-    echo "$rtl_dir/tre_pkg.sv"
+    echo "$package"
     ls "$rtl_dir"/*.sv | grep -v '/tre_pkg\.sv$'
     ls "$root"/models/*.sv
     echo "$root/tests/cases/xcheck_icg.sv"
@@ -79,7 +83,7 @@ else
     done
   done
   {
-    echo "$root/rtl/tre_pkg.sv"
+    echo "$package"
     for netlist in "$@"; do
       echo "$netlist"
     done
