@@ -17,12 +17,12 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tre_slice_tb",
-    "files": ["tb/tre_slice_tb.sv"],
+    "files": ["build/b8/src/tb/tre_slice_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=reset", "+test=same_bucket", "+test=drains", "+test=overflow"]
+    "plusargs": ["+test=reset", "+test=same_bucket", "+test=drains", "+test=overflow", "+test=merges"]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/tre_ref.sv",
+  "model": "build/b8/src/tb/tre_ref.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/slice/settings.tcl", "sdc": ["sdc/tre_slice.sdc"]},

@@ -61,10 +61,19 @@ $(1)/MANIFEST: $$($(1)_FILES)
 	@mv $$@.new $$@
 endef
 
+ifeq ($(VARIANT),b8)
+# the derivative's views beside those of the released revisions
+$(eval $(call handoff_revision,build/handoff/b8,$(TOP),$(SLICE),$(TOP_VIEWS)))
+
+.PHONY: handoff-derivative
+
+handoff-derivative: top-gds slice-gds build/handoff/b8/MANIFEST
+	@cat build/handoff/b8/MANIFEST
+else
 $(eval $(call handoff_revision,$(HANDOFF)/base,$(TOP),$(SLICE),$(TOP_VIEWS)))
 $(eval $(call handoff_revision,$(HANDOFF)/eco,$(ECO_TOP),$(ECO_SLICE),$(ECO_VIEWS)))
 
-.PHONY: handoff handoff-base handoff-eco clean-handoff
+.PHONY: handoff handoff-base handoff-eco handoff-b8 clean-handoff
 
 handoff-base: top-gds slice-gds $(HANDOFF)/base/MANIFEST
 	@cat $(HANDOFF)/base/MANIFEST
@@ -72,7 +81,10 @@ handoff-base: top-gds slice-gds $(HANDOFF)/base/MANIFEST
 handoff-eco: eco-top-gds eco-slice-gds $(HANDOFF)/eco/MANIFEST
 	@cat $(HANDOFF)/eco/MANIFEST
 
-handoff: handoff-base handoff-eco
+handoff-b8: b8-handoff-derivative
+
+handoff: handoff-base handoff-eco handoff-b8
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+endif
