@@ -58,21 +58,33 @@ signoff-steps: b8-product-steps product-steps eco-steps
 SIGNOFF_RUNS := build/signoff/status/tre_slice build/signoff/status/tre_top \
 	build/signoff/status/tre_slice_eco build/signoff/status/tre_top_eco \
 	build/b8/signoff/status/tre_slice_b8 build/b8/signoff/status/tre_top_b8
+SIGNOFF_B8_RUNS := build/b8/signoff/status/tre_slice_b8 build/b8/signoff/status/tre_top_b8
 
-signoff:
+# $(1) the steps, $(2) the status files of their sign-off runs, $(3) the name
+define signoff_pass
 	@start=$$(date +%s); \
-	rm -rf build/signoff/status build/b8/signoff/status; \
-	steps=0; $(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps SIGNOFF_ORDER=1 || steps=1; \
-	runs=0; for run in $(SIGNOFF_RUNS); do \
-		if [ "$$(cat $$run 2>/dev/null)" != 0 ]; then echo "make signoff: $$(basename $$run) did not give SIGNOFF PASS"; runs=1; fi; \
+	rm -f $(2); \
+	steps=0; $(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k $(1) SIGNOFF_ORDER=1 || steps=1; \
+	runs=0; for run in $(2); do \
+		if [ "$$(cat $$run 2>/dev/null)" != 0 ]; then echo "make $(3): $$(basename $$run) did not give SIGNOFF PASS"; runs=1; fi; \
 	done; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s at -j$(SIGNOFF_JOBS)" | tee -a build/stage_times.txt; \
+	echo "make $(3): $$(( $$(date +%s) - start )) s at -j$(SIGNOFF_JOBS)" | tee -a build/stage_times.txt; \
 	if [ $$steps = 0 ] && [ $$runs = 0 ]; then \
-		echo "make signoff: every step passed"; \
+		echo "make $(3): every step passed"; \
 	else \
-		echo "make signoff: a step failed, see the lines above, build/owncheck and build/b8/owncheck"; \
+		echo "make $(3): a step failed, see the lines above and the owncheck folders"; \
 		exit 1; \
 	fi
+endef
+
+.PHONY: signoff-b8
+
+signoff:
+	$(call signoff_pass,signoff-steps,$(SIGNOFF_RUNS),signoff)
+
+# the derivative alone, in build/b8
+signoff-b8:
+	$(call signoff_pass,b8-product-steps,$(SIGNOFF_B8_RUNS),signoff-b8)
 
 own-checks:
 	@if $(MAKE) --no-print-directory -j1 -k $(OWN_CHECKS); then \
