@@ -260,6 +260,98 @@ proc eco_begin {} {
   global_route -start_incremental
 }
 
+# old nets whose wire has a point on a tile boundary of the router's first
+# three passes, over a pin of the net that reaches less than one M1 pitch
+# past the line on the side away from its preferred access point. Those
+# passes set up a worker on every tile, and the worker beyond the line takes
+# the pin from the wire but finds none of its access points in its tile
+# (DRT-1231), which the base route, never run incrementally, did not meet.
+proc boundary_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set pitch [[[[ord::get_db] getTech] findLayer M1] getPitch]
+  foreach axis {x y} coords [list [$grid getGridX] [$grid getGridY]] {
+    set lines($axis) {}
+    for {set index 0} {$index < [llength $coords]} {incr index} {
+      if {$index % 7 in {0 2 5}} {
+        dict set lines($axis) [lindex $coords $index] 1
+      }
+    }
+  }
+
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set points {}
+    while {[set op [$decoder next]] != 12} {
+      if {$op in {4 5}} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines(x) $x] || [dict exists $lines(y) $y]} {
+          lappend points $x $y
+        }
+      }
+    }
+    foreach iterm [expr {[llength $points] ? [$net getITerms] : {}}] {
+      set inst [$iterm getInst]
+      set access [lindex [$iterm getPrefAccessPoints] 0]
+      if {[[$inst getMaster] isBlock] || $access eq ""} continue
+      lassign [$inst getLocation] origin_x origin_y
+      lassign [$access getPoint] access_x access_y
+      incr access_x $origin_x
+      incr access_y $origin_y
+      set box [$iterm getBBox]
+      foreach {x y} $points {
+        set reach $pitch
+        if {[dict exists $lines(x) $x] && $x > [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] && $access_x != $x} {
+          set reach [expr {$access_x < $x ? [$box xMax] - $x : $x - [$box xMin]}]
+        }
+        if {[dict exists $lines(y) $y] && $y > [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax] && $access_y != $y} {
+          set reach [expr {min($reach, $access_y < $y ? [$box yMax] - $y : $y - [$box yMin])}]
+        }
+        if {$reach < $pitch} {
+          dict set found $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# a clock net's wire is held for the router as a one-point fixed path in
+# front of the same wire, because the router takes a net's wiring type from
+# its first path, and the whole wire waits in the net's global wire
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set backup [odb::dbWire_create $net 1]
+  $backup append $wire
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] ni {4 5}} {
+    if {$op == 0} {
+      set layer [$decoder getLayer]
+    }
+  }
+  set point [lrange [$decoder getPoint] 0 1]
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}$point
+  $encoder end
+  $wire append $backup
+}
+
+proc release_wire {net} {
+  set backup [$net getGlobalWire]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append $backup
+  odb::dbWire_destroy $backup
+}
+
 # legalize the new cells with every other cell held, route the changed nets
 # on the routed database, and report what moved
 proc eco_finish {{chains 1}} {
@@ -276,9 +368,10 @@ proc eco_finish {{chains 1}} {
     }
   }
   # a new cell that abuts an old one can take its neighbour's pin access,
-  # and the router then stops on that pin (DRT-1231), so new cells keep a
-  # two sites free on either side
-  set_placement_padding -instances [lmap name $::eco_new {sta::find_instance $name}] -left 2 -right 2
+  # so every added cell, the hold repair's buffers included, keeps two
+  # sites free on either side
+  set added_insts [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  set_placement_padding -instances [lmap inst $added_insts {sta::find_instance [$inst getName]}] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -326,6 +419,14 @@ proc eco_finish {{chains 1}} {
     }
   }
   global_route -end_incremental
+
+  # old nets whose pins would stop the router are routed again with the
+  # ECO's nets
+  set boundary [boundary_pin_nets]
+  foreach net $boundary {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [llength $boundary] old nets routed again for pins across a tile boundary: [join [lmap net $boundary {$net getName}] { }]"
   set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -356,24 +457,21 @@ proc eco_finish {{chains 1}} {
     error "eco: cells removed that were not swept: [join $removed { }]"
   }
 
-  # the router can stop on a pin of an untouched net that lost its access
-  # point next to a new cell (DRT-1231), and it can leave markers on old
-  # nets that it may not move in its first passes, such as clock nets beside
-  # the rails. Each such net's wires are taken out too and the route is run
-  # again, with a short run of passes until the last attempt.
-  # the router reads the tree's non-default-rule wires back with markers
-  # against the rails at every clock buffer, where the routing that it wrote
-  # itself had none, so the rule is lifted from those nets while it runs and
-  # their wires stay as they were routed
-  set rules {}
+  # the clock nets keep their wires and their rule. Read back from the
+  # database, the tree's wires carry the rule's spacing up to the pins,
+  # where the router had tapered them to the default and the database does
+  # not record it, so they are held as fixed, and the router then neither
+  # marks nor moves them.
+  set clock_nets {}
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      hold_wire $net
+      lappend clock_nets $net
     }
   }
 
+  # markers left after a short run of passes take the wires of their
+  # signal nets out, and the route runs again
   set attempts 3
   for {set attempt 1} {1} {incr attempt} {
     set route_log $build_dir/eco_route_$attempt.log
@@ -398,7 +496,7 @@ proc eco_finish {{chains 1}} {
     } else {
       break
     }
-    set again [lsort -unique [lmap net $again {expr {$net eq "NULL" ? [continue] : $net}}]]
+    set again [lsort -unique [lmap net $again {expr {$net eq "NULL" || $net in $clock_nets ? [continue] : $net}}]]
     if {![llength $again] || $attempt == $attempts} {
       if {$failed} {
         error "eco: detailed route stopped: $message"
@@ -413,8 +511,8 @@ proc eco_finish {{chains 1}} {
     }
     puts "eco: attempt $attempt left [expr {$failed ? {a pin without access} : [drt::detailed_route_num_drvs]}], [llength $again] nets routed again: [join [lmap net $again {$net getName}] { }]"
   }
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
+  foreach net $clock_nets {
+    release_wire $net
   }
 
   # markers that outlive every attempt are reported and left to sign-off's

@@ -12,7 +12,8 @@ OWN_ECO := $(OWN)/eco
 SIGNOFF_ECO_SLICE := $(BUILD)/signoff/tre_slice_eco
 SIGNOFF_ECO_TOP := $(BUILD)/signoff/tre_top_eco
 OWN_ECO_FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),own-eco-flat-$(mode)-$(corner)))
-OWN_ECO_CHECKS := $(OWN_ECO_FLAT) own-eco-scan-slice own-eco-scan-top own-eco-xcheck-slice own-eco-xcheck-top own-eco-vt own-eco-ir
+OWN_ECO_CHECKS := $(OWN_ECO_FLAT) own-eco-scan-slice own-eco-scan-top own-eco-xcheck-slice own-eco-xcheck-top own-eco-vt own-eco-ir \
+	own-eco-clock-spacing-slice own-eco-clock-spacing-top
 
 # every released configuration to GDS, the sign-off command on each, then
 # the own checks, with independent levels side by side at four threads each.
@@ -169,3 +170,16 @@ own-eco-vt: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.odb
 own-eco-ir: $(if $(SIGNOFF_ORDER),step-eco-slice-signoff step-eco-top-signoff)
 	@mkdir -p $(OWN_ECO)/ir
 	python3 scripts/ir_drop_sum.py --current $(SIGNOFF_ECO_SLICE)/report.json $(SIGNOFF_ECO_TOP)/report.json | tee $(OWN_ECO)/ir/ir_drop_sum.txt
+
+# ECO-routed metal closer to a clock wire than the clock net's own rule, a
+# count, since the router holds the tree's wires fixed and does not apply
+# their rule to new wires beside them
+own-eco-clock-spacing-slice: $(ECO_SLICE)/final.odb
+	@mkdir -p $(OWN_ECO)/clock_spacing
+	$(call run_logged,ECO_DB=$(ECO_SLICE)/final.odb ECO_REPORT=$(ECO_SLICE)/eco_report.txt openroad -exit -no_init scripts/eco_clock_spacing.tcl,$(OWN_ECO)/clock_spacing/tre_slice.log)
+	@grep "^clock spacing\|^closer" $(OWN_ECO)/clock_spacing/tre_slice.log
+
+own-eco-clock-spacing-top: $(ECO_TOP)/final.odb
+	@mkdir -p $(OWN_ECO)/clock_spacing
+	$(call run_logged,ECO_DB=$(ECO_TOP)/final.odb ECO_REPORT=$(ECO_TOP)/eco_report.txt openroad -exit -no_init scripts/eco_clock_spacing.tcl,$(OWN_ECO)/clock_spacing/tre_top.log)
+	@grep "^clock spacing\|^closer" $(OWN_ECO)/clock_spacing/tre_top.log

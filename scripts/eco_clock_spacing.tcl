@@ -1,0 +1,129 @@
+# metal of the nets that an ECO routed closer to a clock wire than the clock
+# net's own rule allows: ECO_DB is the routed database, ECO_REPORT its
+# eco_report.txt. The clock metal is taken from the wire's paths under the
+# rule, so the tapered ends at the pins count at the default spacing.
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# metal rectangles of a wire, each with its layer and whether its path has a
+# rule. The decoder's patch rectangles cannot be read from Tcl, so they are
+# counted and left out.
+set patches 0
+proc wire_rects {net} {
+  set rects {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last ""
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set rule 0
+        set last ""
+      }
+      11 {
+        set rule 1
+      }
+      4 - 5 {
+        set ext [expr {[$layer getWidth] / 2}]
+        if {$op == 5} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+        }
+        if {$last ne ""} {
+          lassign $last last_x last_y last_ext
+          set half [expr {[$layer getWidth] / 2}]
+          if {$last_x == $x} {
+            lassign [expr {$last_y < $y ? [list $last_y $last_ext $y $ext] : [list $y $ext $last_y $last_ext]}] low low_ext high high_ext
+            lappend rects [list [$layer getName] $rule [expr {$x - $half}] [expr {$low - $low_ext}] [expr {$x + $half}] [expr {$high + $high_ext}]]
+          } else {
+            lassign [expr {$last_x < $x ? [list $last_x $last_ext $x $ext] : [list $x $ext $last_x $last_ext]}] low low_ext high high_ext
+            lappend rects [list [$layer getName] $rule [expr {$low - $low_ext}] [expr {$y - $half}] [expr {$high + $high_ext}] [expr {$y + $half}]]
+          }
+        }
+        set last [list $x $y $ext]
+      }
+      6 - 7 {
+        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+          lappend rects [list [[$box getTechLayer] getName] $rule [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+        set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set last [list $x $y [expr {[$layer getWidth] / 2}]]
+      }
+      8 {
+        incr ::patches
+      }
+    }
+  }
+  return $rects
+}
+
+# clock metal under the rule, binned on a 2 um grid
+set bin [expr {2 * $dbu}]
+set clock_shapes 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  foreach rect [wire_rects $net] {
+    lassign $rect layer ruled x1 y1 x2 y2
+    if {!$ruled} continue
+    set spacing [[$rule getLayerRule [$tech findLayer $layer]] getSpacing]
+    incr clock_shapes
+    for {set i [expr {($x1 - $spacing) / $bin}]} {$i <= ($x2 + $spacing) / $bin} {incr i} {
+      for {set j [expr {($y1 - $spacing) / $bin}]} {$j <= ($y2 + $spacing) / $bin} {incr j} {
+        lappend clock_bins($layer,$i,$j) [list [$net getName] $spacing $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+
+# a database routed with the rule lifted has lost the rule's marks on the
+# clock wires, and nothing could be measured
+if {!$clock_shapes} {
+  error "clock spacing: no clock wire in $::env(ECO_DB) carries its rule"
+}
+
+set routed {}
+set handle [open $::env(ECO_REPORT)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(?:routed|rerouted) (\S+)$} $line -> name]} {
+    dict set routed $name 1
+  }
+}
+close $handle
+
+# every routed shape against the clock metal in its bins
+set checked 0
+set close {}
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach rect [wire_rects $net] {
+    lassign $rect layer ruled x1 y1 x2 y2
+    incr checked
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        if {![info exists clock_bins($layer,$i,$j)]} continue
+        foreach clock $clock_bins($layer,$i,$j) {
+          lassign $clock clock_net spacing cx1 cy1 cx2 cy2
+          set dx [expr {max(0, $cx1 - $x2, $x1 - $cx2)}]
+          set dy [expr {max(0, $cy1 - $y2, $y1 - $cy2)}]
+          if {$dx * $dx + $dy * $dy < $spacing * $spacing} {
+            dict set close [list $name $rect] [format "%s %s to %s at (%.3f %.3f), %.3f um against %.3f um" $layer $name $clock_net \
+              [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {sqrt($dx * $dx + $dy * $dy) / $dbu}] [expr {double($spacing) / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+}
+foreach text [dict values $close] {
+  puts "closer than the rule: $text"
+}
+puts "clock spacing: $clock_shapes clock shapes under the rule, $checked shapes of [dict size $routed] routed nets, [dict size $close] closer than the rule ($patches patch rectangles not read)"
