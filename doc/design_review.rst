@@ -6,7 +6,9 @@ plan took and the test or run that covers it. A row of severity none is a case
 that showed no fault, and it gives the reason. Rows DR-1 to DR-15 come from
 the review of the plan before design work. Rows R2-1 to R2-6 come from a
 second review of its error and reset cases, and the Specification chapter
-records their decisions (section "Error and reset decisions").
+records their decisions (section "Error and reset decisions"). Rows DV-1 to
+DV-4 are the findings on the plan of the derivative at eight banks
+(Specification, section "Derivative at eight banks").
 
 Bench runs are named by their ``+test`` argument, and the Verification
 chapter describes each run and its results. The model checks are those of the
@@ -230,6 +232,50 @@ Models chapter. A row whose test or run has not been made yet says so.
      - ``+test=reset_phase_core`` (a core reset in each ``clk`` cycle of a
        read, a completed read returning the value before the reset),
        four-state reset simulation.
+   * - DV-1
+     - medium
+     - The plan took 80 x 170 um as the slice outline for a core area of
+       13,581 um2. The core of that outline is 77.814 x 167.84 um, which is
+       13,060 um2, so the plan's own cell area starts at 47.8% and the 8-bank
+       synthesis after the scan swap (about 3,840 um2) at 46.6%.
+     - The slice height is derived as the base's, from the 8-bank synthesis
+       after the scan swap, with the core rounded to whole rows and the
+       margin added. This gives about 80 x 172 um and an L of about
+       363 x 405 um.
+     - Floorplan check (``scripts/check_floorplan.tcl``) of the derivative's
+       placed slice (``make b8-slice-place``): 80 x 172.26 um, 45.9%
+       starting utilization.
+   * - DV-2
+     - medium
+     - The derivative had ECO A and ECO B built into its RTL, while the
+       requirements hold both back. A bucket at a count of 0xFFFFF0 that
+       takes one update of 16 instructions reads 0x000000 in the approved
+       format and 0xFFFFFF with ECO A, and no 8-bank build of the approved
+       function existed.
+     - The base function at ``BANKS`` = 8. Either ECO can be taken later by
+       the same patches, and the spares are placed as in the base.
+     - The derivative's benches against the base reference model at eight
+       banks (``signoff run --only design,bench`` on
+       ``signoff/tre_slice_b8.toml`` and ``signoff/tre_top_b8.toml``), which
+       pass the 5 slice runs and the 12 top runs.
+   * - DV-3
+     - medium
+     - With the ECO functions in the derivative, no bench could set a flag in
+       banks 6 and 7 from zero within its time. Reads of the flags of all
+       eight banks would return only zeros, and a swap of two flags would
+       survive.
+     - Gone with DV-2. If ECO A is taken on the derivative later, its slice
+       bench must reach both carries in every bank at the pins, as the ECO
+       slice bench does at six banks.
+     - None needed while the derivative has no ECO.
+   * - DV-4
+     - low
+     - The plan's slice size (28,606) was a placed count with taps, while the
+       base's planned sizes are routed cells without taps and fill.
+     - The plan states the estimate, and the planned size is counted as the
+       base's, from the first routed database.
+     - The derivative's size table (Specification, section "Derivative at
+       eight banks").
 
 The review also corrected two budgets, and the Specification carries the
 corrected figures. The walker loop's wire from the read pins to the address

@@ -2,8 +2,10 @@ Interface
 =========
 
 This chapter gives what is seen at the ports and registers of ``tre_top`` and
-``tre_slice``. Sizes are given for ``BANKS`` = 6. Where another value of
-``BANKS`` changes a figure, the figure is written in terms of ``BANKS``.
+``tre_slice``. Sizes are given for ``BANKS`` = 6, the base and the ECO
+revision. The derivative has ``BANKS`` = 8 (Specification, "Derivative at
+eight banks"). Where the bank count changes a figure, the figure is written in
+terms of ``BANKS``.
 
 Top ports
 ---------
@@ -284,7 +286,7 @@ Buckets
 -------
 
 A bucket holds 16 instruction slots. Bucket index b counts from 0 to 4 x
-``BANKS`` x 128 - 1 (3,071). Each slice owns a contiguous quarter. Within a
+``BANKS`` x 128 - 1 (3,071, and 4,095 in the derivative). Each slice owns a contiguous quarter. Within a
 slice, consecutive buckets go to consecutive banks, then to the next word:
 
 * slice = b / (``BANKS`` x 128)

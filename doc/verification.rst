@@ -296,6 +296,23 @@ test at the level's ports. Two of the slice's have no test yet.
        ones, and the sweep ends at the compare with 129, an odd count, so at
        the same edge as without the fault.
 
+In the ECO revision the top's mutant runs again leave the slice's status-write
+strobe alive (``reg_sel && reg_write`` stuck at 0 in ``write_status`` of
+``tre_slice_regs``), although the strobe there also clears the carry flags.
+The top can issue the write, because ``SLICE_REG`` reaches every slice
+register over APB, and ``+test=reset_alone`` writes 0xFFFF to each slice's
+``STATUS``. No flag is ever set at the top, though. The queue never
+overflows, as in the base, and a carry needs 1,048,577 maximum shares into
+one bucket at no more than one a cycle, far beyond a run's cycle limit. With
+every flag at 0 a clearing write changes nothing, so the fault never reaches
+the top's pins. The ECO slice bench's ``+test=overflow`` catches it in two
+places. The queue-overflow flag stays set after a write of 1, and the carry
+flags stay at 0xFC when each is cleared alone. With the strobe tied to 0 in a
+copy of the patched RTL, ``signoff run --only design,bench`` passes all
+twelve runs of the ECO top and fails the ECO slice's ``+test=overflow`` on
+both cases (``register 0 read 00000001, expected 00000000`` and
+``register 0 read 000000fc, expected 000000f8``). The unchanged copy passes both benches.
+
 Model checks
 ------------
 
@@ -621,6 +638,55 @@ attempt 7 and ECO B's attempt 2 (run 009), all pass:
    * - IR drop of both levels added
      - VDD 0.341% + 1.433% = 1.774%, VSS 0.390% + 1.289% = 1.679%
      - pass
+
+Derivative at eight banks
+-------------------------
+
+The derivative runs the same benches and reference model with ``BANKS`` = 8
+from its own design files, with derivative/b8_bench.patch applied to a copy
+(Specification, "Derivative at eight banks"). The patch adds the slice run
+``+test=merges``: in every bank, pairs of updates held by drains, four of a
+word, four of its complement and pairs one bit apart in both orders, must
+give exactly eight merges and exact drains. It was written because two
+mutants of the merge compare survived the four base runs at eight banks
+(bank 6's compare for entry 0 stuck at 0, and the arrival word's bit 2 in
+entry 1's compare). The top's same-bucket traffic during a drain is sized by
+``BANKS``, because at eight banks the drain outlasted the base's nine
+patterns with only 210 trace words to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, 8 banks
+     - Top, 8 banks
+   * - runs, simulated time
+     - 5 runs
+     - 12 runs, 10.8 s of the 40 s limit
+   * - lines and branches covered
+     - 100% and 100%
+     - 100% and 99.8%
+   * - mutants caught, all and control
+     - 29 of 30 and 19 of 20
+     - 28 of 30 and 19 of 20
+   * - ``blocks_per_cycle``
+     -
+     - 1.0 (4,070 blocks in 4,070 cycles)
+   * - contended-slice and held-slice walks
+     -
+     - 0.9860 and 0.9947 blocks a cycle
+
+Every drain of the top bench compares all 4,096 buckets with the reference
+model, the slice bench drains all eight banks, and the bank-count register
+reads 8 at both levels. The survivors are those of the base: the register
+file's write clock inverted (hidden by forwarding in a zero-delay bench), bit
+6 of the clear sweep's counter, which ends the sweep on the same edge, the
+status-write strobe and the drain request's write data bit 0 at the top,
+which show only after a queue overflow that the top's credits prevent, and a
+bank clock-gate enable held on. The held-slice walk is weaker at eight
+banks: a drain takes one bank cycle in eight instead of six, so the walker
+loses only 3 of 570 cycles there (30 in the base), and the bench does not
+check that loss.
 
 Not covered yet
 ---------------

@@ -152,8 +152,9 @@ top-grt: $(TOP)/grt.odb
 $(TOP)/route.key: $(TOP)/grt.odb flow/top/route.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
-# a top's detailed route takes about 24 GB, so only one runs at a time
-# across every build folder
+# a top's detailed route takes about 24 GB, and so does the repair stage's
+# route of the nets that it changed, so only one runs at a time across every
+# build folder
 ROUTE_LOCK := build/.top_route.lock
 
 $(TOP)/route.odb: $(TOP)/route.key
@@ -169,7 +170,7 @@ $(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl $(T
 $(TOP)/repair.odb: $(TOP)/repair.key
 	@rm -f $@
 	$(call top_openroad,flow/top/extract.tcl,extract)
-	$(call top_openroad,flow/top/repair.tcl,repair)
+	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/repair.tcl,$(TOP)/repair.log)
 	@grep "^repair:" $(TOP)/repair.log
 
 top-repair: $(TOP)/repair.odb

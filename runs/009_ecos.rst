@@ -64,15 +64,18 @@ removed a cause:
    * - 6
      - two free sites beside new cells, markers left to sign-off (250a2d1)
      - 35, reported and left to sign-off, whose routing, DRC and LVS checks
-       pass on this database
+       pass on this database (DRC on 36 of the die's 112 windows)
      - not found; the markers lie beside new cells
    * - 7
      - the timing and slew fixes below (4a270dc)
      - 31 after 64 passes, reported and left to sign-off, whose routing, DRC
        and LVS checks pass
      - as for attempt 6; nine of the markers are shorts in the router's
-       report, most on bank 3's new status inverter net, where sign-off's
-       DRC and LVS report nothing
+       report, most on bank 3's new status inverter net. Sign-off's DRC ran
+       on 36 of the die's 112 windows of 10 um, drawn by the tool, and its
+       LVS traces metal to the cells' pins, so neither shows that these
+       markers are false. The router's own report stands until it is clean
+       (run 010).
 
 Attempt 6 routed, but missed setup, hold and slew at sign-off (below).
 Attempt 7 removed each cause:
