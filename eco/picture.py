@@ -42,4 +42,4 @@ while not layers.at_end():
     layers.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, width, height)
+view.save_image(png, int(width), int(height))
