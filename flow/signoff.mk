@@ -42,10 +42,10 @@ step-slice-signoff: slice-gds
 step-top-signoff: top-gds step-slice-signoff
 	$(call signoff_step,signoff/tre_top$(SIGNOFF_NAME).toml,$(BUILD)/signoff/tre_top$(SIGNOFF_NAME))
 
-step-eco-slice-signoff: eco-slice-gds
+step-eco-slice-signoff: eco-slice-gds $(ECO_SLICE)/synth.v
 	$(call signoff_step,signoff/tre_slice_eco.toml,$(BUILD)/signoff/tre_slice_eco)
 
-step-eco-top-signoff: eco-top-gds step-eco-slice-signoff
+step-eco-top-signoff: eco-top-gds $(ECO_TOP)/synth.v step-eco-slice-signoff
 	$(call signoff_step,signoff/tre_top_eco.toml,$(BUILD)/signoff/tre_top_eco)
 
 # one product's levels, runs and own checks, in its own build folder
