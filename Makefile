@@ -32,8 +32,8 @@ TOOLS := $(BUILD)/tools.key
 # rewritten only when one changes, so new file dates alone rebuild nothing
 define stage_key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # run a tool into its log, show the log's tail on failure, and time the stage

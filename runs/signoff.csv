@@ -17,13 +17,25 @@ tre_slice-eco,die_area_um2,11016
 tre_slice-eco,eco_cells,268
 tre_slice-eco,excepted_endpoints,0
 tre_slice-eco,exceptions,1
-tre_slice-eco,hold_slack_ns,0.010999
+tre_slice-eco,hold_slack_ns,0.010934
 tre_slice-eco,period_ns,1
-tre_slice-eco,power_mw,40.8029
-tre_slice-eco,setup_slack_ns,0.005468
+tre_slice-eco,power_mw,40.8033
+tre_slice-eco,setup_slack_ns,0.004329
 tre_slice-eco,synth_cells,21295
 tre_slice-eco,timed_endpoints,17348
-tre_slice-eco,wire_length_um,141531
+tre_slice-eco,wire_length_um,141545
+tre_slice_b8,cell_area_um2,4295.3
+tre_slice_b8,core_area_um2,13236.2
+tre_slice_b8,die_area_um2,13780.8
+tre_slice_b8,excepted_endpoints,0
+tre_slice_b8,exceptions,1
+tre_slice_b8,hold_slack_ns,0.005066
+tre_slice_b8,period_ns,1
+tre_slice_b8,power_mw,52.3237
+tre_slice_b8,setup_slack_ns,0.080775
+tre_slice_b8,synth_cells,25697
+tre_slice_b8,timed_endpoints,20772
+tre_slice_b8,wire_length_um,173966
 tre_top,bench_blocks_per_cycle,1
 tre_top,bench_contention_blocks_per_cycle,0.9719
 tre_top,bench_cycles,68134
