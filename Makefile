@@ -195,7 +195,7 @@ $(SLICE)/final.png: $(SLICE)/final.gds flow/slice/picture.py
 slice-gds: $(SLICE)/final.gds $(SLICE)/final.png
 
 slice-signoff: $(SLICE)/synth.v $(SLICE)/final.odb $(SLICE)/final.gds
-	signoff run signoff/tre_slice$(SIGNOFF_NAME).toml -j 4 --out $(BUILD)/signoff/tre_slice$(SIGNOFF_NAME)
+	signoff run signoff/tre_slice$(SIGNOFF_NAME).toml -j 4 --out build/signoff/tre_slice$(SIGNOFF_NAME)
 
 # checks that run on every call, whether or not a stage was rebuilt
 slice-check: $(SLICE)/gpl.odb

@@ -1,6 +1,8 @@
 OWN := $(BUILD)/owncheck
-SIGNOFF_SLICE := $(BUILD)/signoff/tre_slice$(SIGNOFF_NAME)
-SIGNOFF_TOP := $(BUILD)/signoff/tre_top$(SIGNOFF_NAME)
+# every sign-off run goes under build/signoff, where a top's levels check
+# looks for its slice's run, the derivative's too
+SIGNOFF_SLICE := build/signoff/tre_slice$(SIGNOFF_NAME)
+SIGNOFF_TOP := build/signoff/tre_top$(SIGNOFF_NAME)
 
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast typical
@@ -21,7 +23,7 @@ OWN_ECO_CHECKS := $(OWN_ECO_FLAT) own-eco-scan-slice own-eco-scan-top own-eco-xc
 # step, so that the runs after it go on, and the summary reads them all.
 # Each slice's run comes before its top's, whose levels check reads it.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_STATUS := build/signoff/status
 STAGE_TIMES := $(BUILD)/stage_times.txt
 
 define signoff_step
@@ -37,10 +39,10 @@ endef
 	step-eco-slice-signoff step-eco-top-signoff
 
 step-slice-signoff: slice-gds
-	$(call signoff_step,signoff/tre_slice$(SIGNOFF_NAME).toml,$(BUILD)/signoff/tre_slice$(SIGNOFF_NAME))
+	$(call signoff_step,signoff/tre_slice$(SIGNOFF_NAME).toml,$(SIGNOFF_SLICE))
 
 step-top-signoff: top-gds step-slice-signoff
-	$(call signoff_step,signoff/tre_top$(SIGNOFF_NAME).toml,$(BUILD)/signoff/tre_top$(SIGNOFF_NAME))
+	$(call signoff_step,signoff/tre_top$(SIGNOFF_NAME).toml,$(SIGNOFF_TOP))
 
 step-eco-slice-signoff: eco-slice-gds $(ECO_SLICE)/synth.v
 	$(call signoff_step,signoff/tre_slice_eco.toml,$(BUILD)/signoff/tre_slice_eco)
@@ -58,8 +60,8 @@ signoff-steps: b8-product-steps product-steps eco-steps
 
 SIGNOFF_RUNS := build/signoff/status/tre_slice build/signoff/status/tre_top \
 	build/signoff/status/tre_slice_eco build/signoff/status/tre_top_eco \
-	build/b8/signoff/status/tre_slice_b8 build/b8/signoff/status/tre_top_b8
-SIGNOFF_B8_RUNS := build/b8/signoff/status/tre_slice_b8 build/b8/signoff/status/tre_top_b8
+	build/signoff/status/tre_slice_b8 build/signoff/status/tre_top_b8
+SIGNOFF_B8_RUNS := build/signoff/status/tre_slice_b8 build/signoff/status/tre_top_b8
 
 # $(1) the steps, $(2) the status files of their sign-off runs, $(3) the name
 define signoff_pass

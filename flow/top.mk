@@ -215,4 +215,4 @@ $(TOP)/final.png: $(TOP)/final.gds flow/top/picture_routed.py
 top-gds: $(TOP)/final.gds $(TOP)/final.png
 
 top-signoff: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/tre_top$(SIGNOFF_NAME).toml -j 4 --out $(BUILD)/signoff/tre_top$(SIGNOFF_NAME)
+	signoff run signoff/tre_top$(SIGNOFF_NAME).toml -j 4 --out build/signoff/tre_top$(SIGNOFF_NAME)
