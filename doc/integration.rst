@@ -5,7 +5,8 @@ The engine is delivered as one hard block, ``tre_top``, which contains four
 placed instances of the hardened slice ``tre_slice``. Two revisions are
 delivered in the same outline and with the same pins: the base, and the ECO
 revision for the next stepping, which carries ECO A in the slices and ECO B
-in the top.
+in the top. The derivative at eight banks has the base's function and pins
+on outlines of its own.
 
 Deliverables
 ------------
@@ -226,12 +227,37 @@ Host software reads and clears the carry flags through the top's slice
 register access, as for the other ``STATUS`` bits. The stall rule needs no
 software change.
 
+Derivative
+----------
+
+The derivative has the base's ports, pins in the same order along the same
+edges, clocks, modes, port budgets, scan chains and power grid, with
+``BANKS`` = 8 and so 4,096 buckets and eight SRAMs in each slice. Its
+outlines are its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Base and ECO revision
+     - Derivative
+   * - ``tre_slice``
+     - 80 x 137.7 um
+     - 80 x 172.26 um
+   * - ``tre_top``, the L's bounding box
+     - 362.88 x 336.96 um, notch from (181.44, 168.48) um
+     - 362.88 x 406.08 um, notch from (181.44, 203.04) um
+
+The slice's ``CONFIG`` register reads 8, and host software that sizes its
+histogram from that register needs no other change. Neither ECO is in the
+derivative.
+
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both revisions from the final
-databases, the base in ``build/handoff/base`` and the ECO revision in
-``build/handoff/eco``, and first rebuilds any level whose layout is out of
+``make handoff`` collects the views of all three from the final databases,
+the base in ``build/handoff/base``, the ECO revision in ``build/handoff/eco``
+and the derivative in ``build/handoff/b8``, and first rebuilds any level whose layout is out of
 date. The file ``MANIFEST`` in each folder holds the SHA-256 sum of every
 view and is checked with ``sha256sum -c MANIFEST``.
 
@@ -321,8 +347,8 @@ Measured figures
 ----------------
 
 Figures of the routed databases. The base is the rebuild of 53da67b from a
-clean checkout (run 008), the ECO revision ECO A's attempt 7 and ECO B's
-attempt 2 on it (run 009). Every level of both revisions gives SIGNOFF PASS
+clean checkout (run 008, the same again in run 010), the ECO revision ECO A
+and ECO B as made in run 010 on it. Every level of both revisions gives SIGNOFF PASS
 with ``--release``. Timing is on extracted parasitics with 5% OCV, and each
 top is timed with its own revision's slice views.
 
@@ -342,12 +368,12 @@ top is timed with its own revision's slice views.
    * - worst setup slack, SS
      - +62.3 ps
      - +22.0 ps
-     - +5.5 ps
-     - +22.0 ps
+     - +4.3 ps
+     - +22.6 ps
    * - worst hold slack, FF
      - +10.7 ps
      - +8.3 ps
-     - +11.0 ps
+     - +10.9 ps
      - +8.3 ps
    * - clock insertion, mean at SS / TT / FF
      - 237.1 / 177.4 / 143.2 ps
@@ -358,7 +384,7 @@ top is timed with its own revision's slice views.
      - 9.6 ps
      - 21.6 ps
      - 9.8 ps
-     - 21.6 ps
+     - 21.5 ps
    * - static IR drop, worst rail
      - 0.39%
      - 1.43%

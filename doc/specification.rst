@@ -966,3 +966,183 @@ edge at mid-height. The spare flops are clocked by the ungated ``clk`` and
 sit on the scan chains. One ``TIELO`` per bank ties the spare inputs. The
 top's spares stand beside the stall logic. New flops join existing clock
 leaves and scan chains.
+
+Derivative at eight banks
+-------------------------
+
+The derivative is the engine at ``BANKS`` = 8, for probes that need the
+whole 4,096-bucket histogram. It keeps the base function. Counts and cycle
+sums wrap, and the walker stalls when any slice has fewer than four credits.
+ECO A and ECO B are left out, because the implementation requirements
+(section "Requirements") hold the saturating format back until the host
+software approves it and the new stall rule until it is qualified. Either
+ECO can be taken later on the derivative's routed databases by the same
+patches. The spare cells are placed per bank and beside the stall register as
+in the base (section "ECO provision").
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is the frozen RTL (section "Freeze") with
+``tre_pkg::BANKS`` set to 8 and nothing else changed. Make writes
+``build/b8/src/rtl/tre_pkg.sv`` from ``rtl/tre_pkg.sv`` (target ``b8-src``)
+and fails unless the ``BANKS`` line is the only one that differs. Every other
+source is read from ``rtl/``. The modules keep the names ``tre_slice`` and
+``tre_top``, and the top instantiates the slice with no parameter override.
+Every target of the derivative is the base target with the prefix ``b8-``
+(``make b8-slice-place``, for example), built by the same rules in
+``build/b8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design file
+     - Sign-off configuration
+     - Limits
+   * - ``tre_slice``
+     - ``designs/tre_slice_b8.json``
+     - ``signoff/tre_slice_b8.toml``
+     - ``signoff/tre_slice_b8.limits.toml``
+   * - ``tre_top``
+     - ``design_b8.json``
+     - ``signoff/tre_top_b8.toml``
+     - ``signoff/tre_top_b8.limits.toml``
+
+The limits hold the base's bars without the base's outline goal, and each
+configuration adds its frozen outline as a goal on ``die_area_um2``. The
+testbenches and the reference model are the base's, which take ``BANKS`` from
+the package, with derivative/b8_bench.patch applied to a copy in
+build/b8/src/tb. The patch adds a slice run of held update pairs
+(``+test=merges``), which merge exactly once in every combining entry of
+every bank and never when their words differ in one bit, and sizes the top's
+same-bucket traffic during a drain by ``BANKS``, since a drain at eight banks
+outlasts the base's nine patterns.
+
+What differs
+~~~~~~~~~~~~
+
+The ports keep their widths, and the clocks, modes, scan structure, power
+grid, port budgets, layers, IR-drop shares (1% in a slice, 2% in the top) and
+SLVT bar are the base's. The figures that change are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Derivative
+   * - ``BANKS``
+     - 6
+     - 8
+   * - buckets
+     - 3,072
+     - 4,096
+   * - slice of bucket b
+     - b / 768
+     - b / 1,024 (bits 11:10)
+   * - bank of bucket b
+     - b mod 6
+     - b mod 8 (bits 2:0)
+   * - word of bucket b
+     - (b / 6) mod 128
+     - (b / 8) mod 128 (bits 9:3)
+   * - slice ``CONFIG`` bits 3:0
+     - 6
+     - 8
+   * - drain frames of 16 buckets
+     - 192
+     - 256
+   * - bank SRAMs in a slice
+     - 6
+     - 8
+   * - macros in the engine
+     - 27
+     - 35
+   * - macro power for IR, slice and top
+     - 12 mW and 10 mW
+     - 16 mW and 10 mW
+   * - scan flops in a slice
+     - 4,050, in chains of 506 or 507
+     - 4,839, in chains of 604 or 605
+   * - slice outline
+     - 80 x 137.7 um
+     - 80 x 172.26 um
+   * - L bounding box
+     - 362.88 x 336.96 um
+     - 362.88 x 406.08 um
+
+At eight banks a bucket index holds the slice, word and bank side by side, so
+the top splits it by bit selection. The scan flops are the 4,823 flops of
+the 8-bank synthesis and two spare flops per bank.
+
+Each of the eight bank pipelines sits beside its SRAM. The SRAMs stand in two
+columns of four along the west and east core edges with their pin edges
+facing the middle, banks 0 to 3 in the west column (MY) and banks 4 to 7 in
+the east column (R0), from bottom to top. Both stacks abut the north core
+edge. The crossbar picks up to four of eight banks a cycle. Its XB stage and
+the free-count loop are the slice paths that grow most from six banks to
+eight, because the run of distinct banks and the free counts cover eight
+banks and the lanes run further up the taller core.
+
+The top keeps the base's L, with its northeast quarter notched and no pins on
+the notch edges. S0 and S1 stand in the northwest quarter and S2 and S3 in
+the southeast, and the top's own logic fills the elbow. The band and the strip
+are sized from their track counts (section "Strip width"), which do not change
+because the slice's ports do not depend on ``BANKS``. Channels between slices
+are at most 12 um. The top's tree delivers ``clk`` to each slice pin early by
+the slice's insertion delay at the top's edge, as in the base.
+
+Derivative sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice starts at 46% utilization counting the SRAMs, and its outline is
+derived as the base's (section "Slice area"). The 8-bank trial synthesis gives
+25,697 cells with 3,486.6 um2 of cell area. Its report gives 2,200 um2 of
+SRAM, the Liberty area of the eight ``fakeregfile_128x64``. The outline is
+derived from their LEF size, as for the base, so the bank SRAMs take
+8 x 8.36 x 33.6 = 2,247 um2. The swap to scan flops at the floorplan brings
+the cells to 3,834.6 um2. The core area is then
+
+(3,834.6 + 2,247) / 0.46 = 13,221 um2.
+
+With the core 77.814 um wide, it needs 13,221 / 77.814 um of height.
+Rounded to whole row pairs of 0.54 um this is 170.10 um, and with the
+1.08 um margin on each side the slice is 80 x 172.26 um. Its starting
+utilization is
+
+(3,834.6 + 2,247) / (77.814 x 170.10) =
+45.9%.
+
+The two SRAM columns need 4 x 33.6 = 134.4 um of height, which
+leaves about 35 um along the south pin edge at that core height. The outline
+of 80 x 170 um in the plan came from an estimate of 4,000 um2 of cells and
+starts above 46% (Design review, DV-1).
+
+The slices grow in height only, so the L keeps its width and grows by about
+twice the growth of one slice, to 362.88 x 406.08 um (the plan estimated about 363 x 405 um). The
+notch is its northeast quarter.
+
+The planned sizes are counted as the base's, as routed cells without taps and
+fill (Design review, DV-4). The routed figures come from the derivative's
+first routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, planned
+     - Cells, routed
+     - Macros
+   * - ``tre_slice``
+     - about 28,000
+     - 30,732
+     - 8 x ``fakeregfile_128x64``
+   * - ``tre_top``
+     - about 48,000 of its own
+     - 47,363
+     - 2 x ``fakeram7_2048x39``, 1 x ``fakeregfile_128x64``
+   * - engine
+     - about 160,000
+     - 170,291 (4 x 30,732 + 47,363)
+     - 4 x 8 + 3 (35)

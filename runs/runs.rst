@@ -190,3 +190,43 @@ hold figures are before any hold repair.
      - none
      - 0 at detailed route
      - 103 of 714 added and moved
+   * - Base rebuild (010)
+     - 46a1235
+     - both, base
+     - sign-off, SIGNOFF PASS with ``--release``
+     - slice +62.3, top +22.5
+     - 0
+     - slice +10.7, top +8.3
+     - none
+     - 0
+     - as run 008
+   * - ECO A, route without markers (010)
+     - 857a2f6
+     - ``tre_slice``, ECO revision
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +4.3
+     - 0
+     - +10.9
+     - none
+     - 0 router markers, sign-off DRC clean
+     - 268 of 365 added and moved
+   * - ECO B on the new ECO slice (010)
+     - 857a2f6
+     - ``tre_top``, ECO revision
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +22.6
+     - 0
+     - +8.3
+     - none
+     - 0 router markers
+     - 103 of 714 added and moved
+   * - Derivative slice (011)
+     - 186f3dc
+     - ``tre_slice`` at 8 banks
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +80.8
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 80 x 172.26 um, 30,732 cells

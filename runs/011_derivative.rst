@@ -1,0 +1,110 @@
+Derivative at eight banks
+=========================
+
+The derivative is the base engine with ``tre_pkg::BANKS`` = 8, built by the
+base's scripts in build/b8 (Specification, "Derivative at eight banks"). This
+record covers its synthesis, floorplan, first placement and routed slice.
+
+Synthesis
+---------
+
+The trial synthesis at eight banks is that of run 001, and the frozen RTL
+synthesizes at eight banks as follows (``build/b8/tre_*/synth_counts.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - SLVT
+     - Base, same RTL at 6 banks
+   * - ``tre_slice``
+     - 25,697
+     - 4,823
+     - 3,486.6
+     - 17.6%
+     - 21,305 cells, 2,883.1 um2
+   * - ``tre_top``, slices as black boxes
+     - 44,173
+     - 7,721
+     - 5,618.9
+     - 11.3%
+     - 44,709 cells, 5,678.1 um2
+
+The top's own logic shrinks a little, because the bucket split becomes a bit
+selection where the base divides by six.
+
+Floorplan
+---------
+
+The slice's height follows from its cells after the scan swap, as in the
+base::
+
+    floorplan: die 80.000 x 172.260 um, core 77.814 x 170.100 um
+    floorplan: cells 3834.6 um2, macros 2247.2 um2, start utilization 45.9%
+
+The eight SRAMs stand in two columns of four, banks 0 to 3 on the west edge
+(mirrored) and 4 to 7 on the east. The top's floorplan sizes the band and the
+strip from the slices' nets and gives the L its bounding box::
+
+    strip 25.92 um for 493 nets, band 25.92 um for 493 nets, 20.7 nets per um
+    die 362.880 x 406.080 um, notch from (181.440, 203.040)
+
+Both outlines are the derivative's frozen outlines and stand as goals on
+``die_area_um2`` in signoff/tre_slice_b8.toml and signoff/tre_top_b8.toml.
+
+First placement
+---------------
+
+The plan names the crossbar stage and the free-count loop as the paths that
+grow most from six banks to eight. At placement (estimated parasitics, ideal
+clocks, SS) neither is near the limit, and both lose nothing against the
+base. The worst path of the slice stays the add-and-forward loop through the
+SRAM read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, worst endpoint
+     - 8 banks (ps)
+     - 6 banks (ps)
+   * - queue head to the crossbar's output registers
+     - +239.1
+     - +237.0
+   * - crossbar registers to the farthest bank's combining buffer
+     - +239.4
+     - +164.7
+   * - into the free counts (``u_xbar.free``)
+     - +246.9
+     - +204.3
+   * - SRAM read, forward select and add (``ex_data``)
+     - +98.6
+     - +74.3
+   * - whole slice (an output port)
+     - +86.6
+     - +63.7
+
+The top placed at -4.1 ps, on the spreader's position register behind a
+fanout tree of 76 and 63 loads, and the tree stage repaired it (+0.5 ps at
+SS after the tree, the base +1.0 ps).
+
+Routed slice
+------------
+
+The slice routed in 33 minutes (1,975 s, first build; 3,223 s in the later
+pass, which waited a quarter of an hour for memory) without a violation, and
+its final reports give at SS and FF::
+
+    slow setup slack 81.2 ps      fast hold slack 5.1 ps   (func)
+    slow setup slack 9083.0 ps    fast hold slack 11.8 ps  (shift)
+
+The worst setup path is bank 3's add-and-forward loop into ``ex_data[63]``.
+The worst hold endpoints are bank 6's SRAM write data (+5.07 ps) and the
+``reg_sel`` pin register (+5.26 ps), about half the base slice's +10.7 ps,
+because the repair's margin of 14 ps at global route was not kept through
+extraction on these paths. ``signoff run --record`` and then ``--release``
+give SIGNOFF PASS (28 and 29 checks): setup +80.8 ps, hold +5.1 ps, port skew
+13.0 ps, IR drop 0.37%, 52.3 mW on ``+test=drains``, 30,732 cells without
+taps, fill and SRAMs.
