@@ -104,7 +104,7 @@ The worst setup path is bank 3's add-and-forward loop into ``ex_data[63]``.
 The worst hold endpoints are bank 6's SRAM write data (+5.07 ps) and the
 ``reg_sel`` pin register (+5.26 ps), about half the base slice's +10.7 ps.
 At global route the worst hold at FF read +13.7 ps (the base slice +14.0 ps),
-so the extracted route took 8.6 ps more from it than from the base's. The
+and the extracted route took 8.6 ps from it against 3.3 ps in the base. The
 cause was not traced. ``signoff run --record`` and then ``--release``
 give SIGNOFF PASS (28 and 29 checks): setup +80.8 ps, hold +5.1 ps, port skew
 13.0 ps, IR drop 0.37%, 52.3 mW on ``+test=drains``, 30,732 cells without
