@@ -75,3 +75,22 @@ tre_top-eco,setup_slack_ns,0.022007
 tre_top-eco,synth_cells,44851
 tre_top-eco,timed_endpoints,32910
 tre_top-eco,wire_length_um,388228
+tre_top_b8,bench_blocks_per_cycle,1
+tre_top_b8,bench_contention_blocks_per_cycle,0.986
+tre_top_b8,bench_cycles,91514
+tre_top_b8,bench_held_blocks_per_cycle,0.9947
+tre_top_b8,bench_steady_end_ns,39454.7
+tre_top_b8,bench_steady_start_ns,35384.7
+tre_top_b8,cell_area_um2,6643.64
+tre_top_b8,core_area_um2,145702
+tre_top_b8,die_area_um2,147358
+tre_top_b8,excepted_endpoints,348
+tre_top_b8,exceptions,7
+tre_top_b8,hold_slack_ns,0.00928
+tre_top_b8,max_delays_ns,1
+tre_top_b8,period_ns,1
+tre_top_b8,power_mw,240.008
+tre_top_b8,setup_slack_ns,0.033095
+tre_top_b8,synth_cells,44173
+tre_top_b8,timed_endpoints,32862
+tre_top_b8,wire_length_um,373241
