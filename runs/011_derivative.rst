@@ -109,3 +109,86 @@ cause was not traced. ``signoff run --record`` and then ``--release``
 give SIGNOFF PASS (28 and 29 checks): setup +80.8 ps, hold +5.1 ps, port skew
 13.0 ps, IR drop 0.37%, 52.3 mW on ``+test=drains``, 30,732 cells without
 taps, fill and SRAMs.
+
+Top
+---
+
+The top took the base's route: the tree (+0.5 ps at SS after its repair),
+global route without overflow (strip at most 26.5% of its horizontal tracks
+across a cut, band 18.2%) and +7.7 ps at SS on the global route's
+parasitics, detailed route, and the repair on extracted parasitics. Its final
+reports::
+
+    func   slow setup slack 33.1 ps    fast hold slack 9.3 ps
+    shift  slow setup slack 486.4 ps   fast hold slack 10.3 ps
+
+The top has 47,363 cells without taps, fill and its seven blocks, and the
+engine 170,291 (4 x 30,732 + 47,363), against about 160,000 in the plan.
+
+.. image:: pictures/011_tre_top_b8.png
+
+One pass of make signoff-b8
+---------------------------
+
+``make signoff-b8`` ran once from a clean checkout (186f3dc) with an empty
+build folder at ``-j3``, beside this session's other runs, and rebuilt both
+levels from synthesis to GDS. It took 15,796 s, of which the slice's detailed
+route waited about 18 minutes, stopped while memory was short, and the top's
+detailed route about 20 minutes for the lock held by the base top's repair.
+Its databases are those that were signed off below (the slice's netlist is
+identical to the first build's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slice (s)
+     - Top (s)
+   * - synthesis
+     - 28
+     - 52
+   * - floorplan, grid, placement
+     - 101
+     - 894
+   * - clock tree
+     - 117
+     - 506
+   * - global route
+     - 116
+     - 762
+   * - detailed route
+     - 3,223
+     - 5,358
+   * - repair on extracted parasitics
+     -
+     - 2,323
+   * - fill, reports, GDS
+     - 156
+     - 333
+
+Its sign-off steps did not pass, for two faults of the steps, not of the
+design. The slice's run failed only on ``record``, because the commit had no
+row for the derivative yet. The top's run was stopped after 32 s: the pass
+wrote the runs under build/b8/signoff, and the top's ``levels`` check looks
+for its slice's verdict under build/signoff, so it could not have passed. Both
+runs now go under build/signoff (46a1235), and the derivative's rows are in
+runs/signoff.csv. The own checks of the pass passed except the IR sum, which
+had no top report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - worst setup +34.1 ps (func, SS), worst hold +5.1 ps (FF, inside a
+       slice), in every mode and corner
+   * - scan shift
+     - slice 0 of 159,687 samples wrong, top 0 of 893,673
+   * - four-state reset
+     - both levels known after reset
+   * - SLVT share
+     - slice 14.68%, top 5.95%, whole 12.25%
+   * - outline
+     - channels 11.968 um between slices, 4.28 um to the map SRAMs,
+       8.64 um to the record FIFO, 5.152 um to the notch
