@@ -474,10 +474,11 @@ Own checks
 ----------
 
 The sign-off command leaves some targets of the requirements to the project.
-``make signoff`` rebuilds both levels to GDS (``slice-gds``, ``top-gds``),
-runs ``signoff run`` whole on the slice and then on the top, whose levels
-check reads the slice's run, and then runs the project's own checks below on
-the final databases. A step runs even after another has failed, unless it
+``make signoff`` rebuilds every level of the three products to GDS, runs
+``signoff run`` whole on each slice and then on its top, whose levels check
+reads the slice's run, and then runs the project's own checks below on the
+final databases, independent steps side by side. ``make signoff-b8`` does
+the same for the derivative alone. A step runs even after another has failed, unless it
 needs a build that failed, and ``make signoff`` fails if any step failed.
 ``make own-checks`` runs the own checks alone. They write under
 ``build/owncheck/``, and each fails on a missing tool, file or report section
@@ -517,6 +518,12 @@ and on a line it can't read.
      - slice and top drop added at most 3% on each rail
      - ``own-ir``
      - a top report without the VSS drop, and one whose VDD drop can't be read
+   * - ECO clock spacing
+     - a count, with each place listed, of the ECO-routed shapes closer to a
+       clock wire than the clock net's non-default rule
+     - ``own-eco-clock-spacing-slice``, ``own-eco-clock-spacing-top``
+     - an ECO slice routed with the rule lifted from the clock nets, whose
+       wires no longer carry the rule
 
 Neither level's constraints limit the slew on clock paths
 (``set_max_transition -clock_path``), so the project runs no clock-slew check
