@@ -400,3 +400,38 @@ top is timed with its own revision's slice views.
      - 0.9719 blocks a cycle
      - none
      - 1.0000 blocks a cycle
+
+The derivative's figures, from its routed databases (run 011), both levels
+SIGNOFF PASS with ``--release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tre_slice``, derivative
+     - ``tre_top``, derivative
+   * - cells in the final netlist
+     - 30,732
+     - 47,363
+   * - worst setup slack, SS
+     - +80.8 ps
+     - +33.1 ps
+   * - worst hold slack, FF
+     - +5.1 ps
+     - +9.3 ps
+   * - clock insertion, mean at SS
+     - 247.4 ps
+     - 579.3 ps
+   * - port skew, SS
+     - 13.0 ps
+     - 9.7 ps
+   * - static IR drop, worst rail
+     - 0.37%
+     - 1.43%
+   * - power, TT
+     - 52.3 mW (``+test=drains``)
+     - 240.0 mW (``+test=workload``, the four slices included)
+   * - walk rate of the contended-slice case (``+test=credits``)
+     - none, the slice has no walker
+     - 0.9860 blocks a cycle
+

@@ -695,6 +695,13 @@ banks: a drain takes one bank cycle in eight instead of six, so the walker
 loses only 3 of 570 cycles there (30 in the base), and the bench does not
 check that loss.
 
+The own checks on the derivative (``make signoff-b8``, run 011) pass: flat
+timing worst setup +34.1 ps (func, SS) and worst hold +5.1 ps (FF, inside a
+slice) in every mode and corner, scan shift 0 of 159,687 samples wrong in the
+slice and 0 of 893,673 in the top, four-state reset at both levels, SLVT
+14.68%, 5.95% and 12.25%, channels 11.968 um between slices, and the IR sum
+of both levels VDD 1.796% and VSS 1.705% (on the ``--release`` reports).
+
 Not covered yet
 ---------------
 

@@ -192,3 +192,33 @@ had no top report:
    * - outline
      - channels 11.968 um between slices, 4.28 um to the map SRAMs,
        8.64 um to the record FIFO, 5.152 um to the notch
+
+Sign-off
+--------
+
+On the pass's databases, from the project's workspace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Runs
+     - Result
+   * - ``tre_slice_b8``
+     - ``--record`` (on the first build's identical database), ``--release``
+     - SIGNOFF PASS (28, then 29 checks)
+   * - ``tre_top_b8``
+     - ``--record --only bench,size,placement,routing,power,slack,constrained,exceptions,record``,
+       then ``--release``
+     - SIGNOFF PASS (30 checks)
+
+The top's figures: setup +33.1 ps at SS, hold +9.3 ps at FF, port skew
+9.7 ps, mean clock insertion 579.3 ps, IR drop 1.43%, 240.0 mW with the four
+slices on ``+test=workload``, one block a cycle. The IR sum of both levels
+(``scripts/ir_drop_sum.py`` on the two ``--release`` reports) is VDD 0.361% +
+1.435% = 1.796% and VSS 0.368% + 1.338% = 1.705%. ``make handoff-b8`` wrote
+the views to build/handoff/b8.
+
+Not run: the top's full ``--record`` (the figure checks and ``record`` only,
+to save the hour that a whole run takes), and a second pass of
+``make signoff-b8`` with the fixed run folders.

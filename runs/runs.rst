@@ -230,3 +230,13 @@ hold figures are before any hold repair.
      - none
      - 0
      - 80 x 172.26 um, 30,732 cells
+   * - Derivative top (011)
+     - 186f3dc
+     - ``tre_top`` at 8 banks
+     - sign-off, SIGNOFF PASS with ``--release``
+     - +33.1
+     - 0
+     - +9.3
+     - none
+     - 0
+     - 362.88 x 406.08 um, 47,363 cells

@@ -35,9 +35,9 @@ of `make signoff-b8` (run 011).
 | Target | Required | Base | ECO revision | Derivative | Run |
 |---|---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | setup +4.3 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +80.8 ps, TNS 0 | 008, 010, 011 |
-| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | setup +22.6 ps, TNS 0 | setup +33.1 ps in the flow's final report; sign-off not finished | 008, 010, 011 |
-| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice +10.9 ps, top +8.3 ps | slice +5.1 ps, top +9.3 ps in the flow's final report | 008, 010, 011 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | worst setup +4.5 ps (inside a slice), worst hold +8.3 ps (FF) | not finished | `make own-checks`, `make own-eco-checks`, `make b8-own-checks` |
+| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | setup +22.6 ps, TNS 0 | setup +33.1 ps, TNS 0 | 008, 010, 011 |
+| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice +10.9 ps, top +8.3 ps | slice +5.1 ps, top +9.3 ps | 008, 010, 011 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | worst setup +4.5 ps (inside a slice), worst hold +8.3 ps (FF) | worst setup +34.1 ps (func, SS), worst hold +5.1 ps (FF, inside a slice) | `make own-checks`, `make own-eco-checks`, `make b8-own-checks` |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 (4,070 blocks in 4,070 cycles) | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 (base function) | bench `+test=credits`, 009, 011 |
 | Results against the reference model | exact | 12 top runs and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | `make ci` |
@@ -47,34 +47,37 @@ of `make signoff-b8` (run 011).
 | Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | 146,166 (4 x 24,591 + 47,802) | 170,291 (4 x 30,732 + 47,363) | 008, 010, 011 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | 002, 011 |
-| Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | not finished | own checks |
-| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | slice 11.8%, top 6.1%, whole 9.9% | not finished | own checks |
-| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.37%, top not finished | own checks |
-| Power, TT |  | slice 40.8 mW, top 193.8 mW with the slices | slice 40.8 mW, top 194.0 mW | slice 52.3 mW, top not finished | 008, 010, 011 |
+| Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | own checks |
+| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | slice 11.8%, top 6.1%, whole 9.9% | slice 14.7%, top 6.0%, whole 12.3% | own checks |
+| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.37%, top 1.43%, both together 1.80% (VDD), 1.71% (VSS) | own checks |
+| Power, TT |  | slice 40.8 mW, top 193.8 mW with the slices | slice 40.8 mW, top 194.0 mW | slice 52.3 mW, top 240.0 mW | 008, 010, 011 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | `make ci` |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 26 of 30 and 19 of 20 | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | `make ci` |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | SIGNOFF PASS at both levels with `--release` | slice SIGNOFF PASS with `--release`; top running | 010, 011 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | SIGNOFF PASS at both levels with `--release` | SIGNOFF PASS at both levels with `--release` | 010, 011 |
 
 ## Status
 
-Release 1.0.1 of the base and the ECO revision. Both are signed off again:
-`signoff run --release` gives SIGNOFF PASS on all four configurations with
-signoff/pending empty, the base slice (29 checks) and top (30), and the ECO
-slice (30) and top (31). ECO A's route now ends with no
-router marker, where release 1.0 left 31 (runs/010). Each ECO is proved
-equivalent to its patched RTL, with 268 of 365 and 103 of 714 cells
-added and moved, and the own checks pass on both revisions.
-
-The derivative at eight banks is being closed for release 1.1: its slice
-gives SIGNOFF PASS with `--release` (29 checks), and its top is routed
-(setup +33.1 ps and hold +9.3 ps in the flow's final report) with its
-sign-off running.
+Release 1.1: the base and the ECO revision (release 1.0.1) and the
+derivative at eight banks are signed off. `signoff run --release` gives
+SIGNOFF PASS on all six configurations with signoff/pending empty: the base
+slice (29 checks) and top (30), the ECO slice (30) and top (31), and the
+derivative's slice (29) and top (30). ECO A's route now ends with no router
+marker, where release 1.0 left 31 (runs/010). Each ECO is proved equivalent
+to its patched RTL, with 268 of 365 and 103 of 714 cells added and moved.
+The own checks pass on all three products (the IR sums on the `--release`
+reports), and `make handoff` writes the views of all three
+(doc/integration.rst).
 
 This session rebuilt every level from an empty build folder through the make
-targets, several side by side (runs/010 and runs/011 give the stage times),
-and the derivative by one `make signoff-b8` from a clean checkout. The base
-databases came out the same as in release 1.0. One `make signoff` over all
-three products from a clean checkout has not been run.
+targets, several side by side (runs/010 and runs/011 give the stage times).
+The base databases came out the same as in release 1.0. The derivative was
+rebuilt by one `make signoff-b8` from a clean checkout with an empty build
+folder, synthesis to GDS and its own checks, in 15,796 s at `-j3` beside the
+other runs. Its two sign-off steps in that pass could not pass (no record row
+in that commit, and the runs written where the top's levels check does not
+look, since fixed), so the derivative's verdicts are from `signoff run` on
+those databases afterwards (runs/011). One `make signoff` over all three
+products from a clean checkout has not been run.
 
 Open and known weak points:
 
