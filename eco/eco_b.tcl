@@ -17,17 +17,16 @@ set lanes 4
 set slices 4
 
 # the walker clock runs unless the group is held, that is unless stall is
-# set and clear is not. It is formed again beside the group register,
-# because the clock gate's own enable net starts at the far end of the
-# front end.
-lassign [nearest_copy [pin_net u_front.clear_reg QN] $stall_register 240.0] clear inverted near
+# set outside reset. It is formed again beside the group register, because
+# the clock gate's own enable net starts at the far end of the front end.
+lassign [nearest_copy [pin_net u_front.core_reset_reg QN] $stall_register 240.0] reset inverted near
 if {!$inverted} {
-  set clear [new_cell INVx1_ASAP7_75t_R eco_clear [string map {\\ {}} $near] A $clear]
+  set reset [new_cell INVx1_ASAP7_75t_R eco_reset [string map {\\ {}} $near] A $reset]
 }
 # one driver for the held side and one for the input side of the selects
 foreach side {held input} {
   set hold_n($side) [new_cell OR2x2_ASAP7_75t_SL eco_hold_n_$side $spreader.group_slice\[4\]_reg \
-    A [pin_net $stall_register QN] B $clear]
+    A [pin_net $stall_register QN] B $reset]
 }
 
 # the group after this edge: the register's own output while it is held,

@@ -1,6 +1,6 @@
 --- a/rtl/tre_spreader.sv
 +++ b/rtl/tre_spreader.sv
-@@ -20,7 +20,11 @@
+@@ -21,7 +21,11 @@
    output logic [LANES-1:0][BANK_W-1:0]      group_bank,
    output logic [LANES-1:0][WORD_W-1:0]      group_word,
    output logic [LANES-1:0][SHARE_W-1:0]     group_cycles,
@@ -13,7 +13,7 @@
  );
  
    localparam int STAGE_STEPS = 2;
-@@ -275,4 +279,12 @@
+@@ -302,4 +306,12 @@
      end
    end
  
@@ -38,7 +38,7 @@
    output logic                   ts_valid,
    output logic [47:0]            ts_time,
    output logic [47:0]            ts_sum,
-@@ -176,6 +179,9 @@
+@@ -194,6 +197,9 @@
    logic                walker_error;
    logic                walker_limit;
    logic                group_valid;
@@ -48,7 +48,7 @@
  
    tre_walker u_walker (
      .clk(walker_clk),
-@@ -223,11 +229,19 @@
+@@ -242,11 +248,19 @@
      .group_bank(grp_bank),
      .group_word(grp_word),
      .group_cycles(grp_cycles),
@@ -62,13 +62,13 @@
    assign grp_valid = group_valid && !stall;
  
 +  // group register after this edge: held while the walker clock is stopped
-+  assign grp_next_valid = stall && !clear ? group_valid : entering_valid;
-+  assign grp_next_slot_valid = stall && !clear ? grp_slot_valid : entering_slot_valid;
-+  assign grp_next_slice = stall && !clear ? grp_slice : entering_slice;
++  assign grp_next_valid = stall && !core_reset ? group_valid : entering_valid;
++  assign grp_next_slot_valid = stall && !core_reset ? grp_slot_valid : entering_slot_valid;
++  assign grp_next_slice = stall && !core_reset ? grp_slice : entering_slice;
 +
    // walker pulses and counters, on the free-running clock
    logic               walked_q;
-   logic [SHARE_W-1:0] walker_unattributed_q;
+   logic               walk_error;
 --- a/rtl/tre_distributor.sv
 +++ b/rtl/tre_distributor.sv
 @@ -11,6 +11,9 @@

@@ -8,7 +8,6 @@ module tre_decoder
   input  logic [63:0]              word_data,
   input  logic [7:0]               word_bvalid,
 
-  input  logic                     walk_error,
   input  logic                     event_freed,
   input  logic                     value_freed,
 
@@ -657,7 +656,7 @@ module tre_decoder
   logic [VALUE_DEPTH:0]         value_room_q;
 
   // exhaustion and the marked events that find room, for every start state
-  // ahead of its selection, which arrives late with walk_error
+  // ahead of its selection
   logic [VARIANTS-1:0]      variant_exhausted;
   logic [VARIANTS-1:0][1:0] variant_marked;
 
@@ -696,7 +695,7 @@ module tre_decoder
     logic       exhausted;
     logic [1:0] marked;
 
-    if (!room_valid || !run_q || walk_error) begin
+    if (!room_valid || !run_q) begin
       variant = 0;
     end else if (!pending_q) begin
       variant = 3;
@@ -724,8 +723,8 @@ module tre_decoder
     // once the room is exhausted, only a last clean sync leaves the
     // decoder running with a recovering sync pending
     if (!room_valid) begin
-      run = run_q && !walk_error;
-      pending = pending_q && !walk_error;
+      run = run_q;
+      pending = pending_q;
       pending_kind = pending_kind_q;
       pending_recover = pending_recover_q;
     end else if (exhausted) begin

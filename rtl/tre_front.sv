@@ -35,11 +35,15 @@ module tre_front
 );
 
   // the front end is held clear in reset and while the engine is disabled,
-  // so the decoder aligns and the walker is idle when ENABLE is set
+  // so the decoder aligns and the walker is idle when ENABLE is set. The
+  // spreader is cleared only in reset, so that intervals closed before a
+  // disable are still issued whole.
   logic clear;
+  logic core_reset;
 
   always_ff @(posedge clk) begin
     clear <= !rst_n || !enable;
+    core_reset <= !rst_n;
   end
 
   // trace port registers
@@ -58,7 +62,6 @@ module tre_front
   end
 
   // decoder and queues
-  logic                   walk_error;
   logic                   event_pop;
   logic                   value_pop;
   logic [7:0]             event_write;
@@ -77,7 +80,6 @@ module tre_front
     .word_valid(word_valid),
     .word_data(word_data),
     .word_bvalid(word_bvalid),
-    .walk_error(walk_error),
     .event_freed(event_pop),
     .value_freed(value_pop),
     .event_write(event_write),
@@ -112,15 +114,31 @@ module tre_front
     .pop(value_pop)
   );
 
-  // walker clock, open during clear so that its flops see the reset
+  // walker clock, open in reset so that its flops see the reset. While
+  // stalled it stays stopped, in a disable too, because the spreader's
+  // groups must wait for credits.
   logic walker_clk;
+  logic walker_tick;
+
+  assign walker_tick = !stall || core_reset;
 
   tre_clock_gate u_walker_gate (
     .clk(clk),
-    .enable(!stall || clear),
+    .enable(walker_tick),
     .test_enable(scan_en),
     .gated_clk(walker_clk)
   );
+
+  // a disable that the stopped clock did not see is kept for the walker's
+  // next edge, and holds it off the event queue until then
+  logic clear_missed;
+  logic walker_clear;
+
+  always_ff @(posedge clk) begin
+    clear_missed <= (clear || clear_missed) && !walker_tick;
+  end
+
+  assign walker_clear = clear || clear_missed;
 
   // map port: the walker owns it while enabled, APB otherwise
   logic                map_read_q;
@@ -179,7 +197,7 @@ module tre_front
 
   tre_walker u_walker (
     .clk(walker_clk),
-    .clear(clear),
+    .clear(walker_clear),
     .stall(stall),
     .record(record),
     .next_index(next_index),
@@ -189,7 +207,7 @@ module tre_front
     .value_ready(value_ready),
     .value(value),
     .value_pop(value_pop),
-    .room(room),
+    .room(room && !walker_clear),
     .step_block(step_block),
     .step_bucket(step_bucket),
     .step_offset(step_offset),
@@ -207,7 +225,8 @@ module tre_front
 
   tre_spreader u_spreader (
     .clk(walker_clk),
-    .clear(clear),
+    .clear(core_reset),
+    .drop(walker_clear),
     .step_block(step_block),
     .step_bucket(step_bucket),
     .step_offset(step_offset),
@@ -230,6 +249,7 @@ module tre_front
 
   // walker pulses and counters, on the free-running clock
   logic               walked_q;
+  logic               walk_error;
   logic [SHARE_W-1:0] walker_unattributed_q;
   logic [SHARE_W+1:0] unattributed_add;
 

@@ -3,6 +3,7 @@ module tre_spreader
 (
   input  logic                              clk,
   input  logic                              clear,
+  input  logic                              drop,
 
   input  logic                              step_block,
   input  logic [BUCKET_W-1:0]               step_bucket,
@@ -40,6 +41,8 @@ module tre_spreader
   logic [5:0]         buffer_write;
   logic [5:0]         buffer_read;
   logic [5:0]         buffer_used;
+  logic [5:0]         closed_write;
+  logic [5:0]         open_blocks;
   logic               fire;
 
   always_ff @(posedge clk) begin
@@ -48,19 +51,43 @@ module tre_spreader
     end
   end
 
+  // a drop takes the blocks of the open interval back out of the buffer,
+  // after the step of this edge, which may close it
+  logic [5:0] write_next;
+  logic [5:0] closed_next;
+  logic [5:0] open_next;
+  logic [5:0] used_next;
+
+  always_comb begin
+    write_next = buffer_write;
+    if (step_block) begin
+      write_next = buffer_write == 6'(BUFFER_DEPTH - 1) ? 6'd0 : buffer_write + 6'd1;
+    end
+    closed_next = step_close ? write_next : closed_write;
+    open_next = step_close ? 6'd0 : open_blocks + 6'(step_block);
+    used_next = buffer_used + 6'(step_block) - 6'(fire);
+    if (drop) begin
+      write_next = closed_next;
+      used_next = used_next - open_next;
+      open_next = 6'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       buffer_write <= '0;
       buffer_read <= '0;
       buffer_used <= '0;
+      closed_write <= '0;
+      open_blocks <= '0;
     end else begin
-      if (step_block) begin
-        buffer_write <= buffer_write == 6'(BUFFER_DEPTH - 1) ? 6'd0 : buffer_write + 6'd1;
-      end
+      buffer_write <= write_next;
       if (fire) begin
         buffer_read <= buffer_read == 6'(BUFFER_DEPTH - 1) ? 6'd0 : buffer_read + 6'd1;
       end
-      buffer_used <= buffer_used + 6'(step_block) - 6'(fire);
+      buffer_used <= used_next;
+      closed_write <= closed_next;
+      open_blocks <= open_next;
     end
   end
 
@@ -120,7 +147,7 @@ module tre_spreader
     if (clear) begin
       room <= 1'b0;
     end else begin
-      room <= 7'(BUFFER_DEPTH) - 7'(buffer_used + 6'(step_block) - 6'(fire)) >= 7'(ROOM_MARGIN)
+      room <= 7'(BUFFER_DEPTH) - 7'(used_next) >= 7'(ROOM_MARGIN)
               && intervals + 5'(step_close) - 5'(result_pop) <= 5'(RESULT_DEPTH - ROOM_MARGIN);
     end
   end
