@@ -116,4 +116,5 @@ eco_connect [[find_inst $stall_register] findITerm D] $stall_next
 sweep_from $old_next
 
 # no flop is added, so the top's chains stay as the base lists them
+set_thread_count $route_threads
 eco_finish 0

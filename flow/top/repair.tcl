@@ -123,6 +123,7 @@ puts $handle [join [lsort $rerouted] \n]
 close $handle
 puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed, [llength $rerouted] nets to route again"
 
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 -verbose 1
 fail "routing violations after repair" [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/repair_antennas.rpt

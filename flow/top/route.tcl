@@ -2,6 +2,7 @@ source flow/top/open_corners.tcl
 read_db $build_dir/grt.odb
 set_routing_layers -signal [join $top_signal_layers -] -clock [join $clock_route_layers -]
 
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -drc_report_iter_step 5 -verbose 1
 fail "routing violations" [drt::detailed_route_num_drvs]
 
