@@ -94,10 +94,10 @@ Clocks and resets
 The two resets are independent and may be applied alone or together. Each is
 synchronized inside the block. After ``rst_n`` rises the core clears its
 buckets, and accesses to core registers end with ``apb_slverr`` until
-core-ready rises, 171 ``clk`` cycles after ``rst_n`` in simulation, and for up
-to three ``pclk`` cycles more while the APB half sees it. The mean ``clk``
-insertion delay at the block's registers is 539.6 ps at SS, 406.1 ps at TT
-and 329.5 ps at FF (run 007).
+core-ready rises (Interface, "Resets") and for up to three ``pclk`` cycles
+more while the APB half sees it. The mean ``clk`` insertion delay at the
+block's registers is 539.6 ps at SS, 406.1 ps at TT and 329.5 ps at FF (run
+007).
 
 Port budgets
 ------------

@@ -201,11 +201,11 @@ The decoder has three states.
      - Entered
      - Behaviour
    * - align
-     - at core reset, and when ``CTRL.ENABLE`` is set
+     - at core reset, and when ``CTRL.ENABLE`` rises
      - bytes are dropped until a header byte, which is decoded in the discard
        state
    * - discard
-     - after align, after an event overflow, a protocol error or a walk error
+     - after align, after an event overflow or a protocol error
      - the pending branch event is dropped on entry, and branch events are
        dropped until a sync header; cycle values go to the
        unattributed-cycles register; the sync is written as a recovering sync
@@ -217,12 +217,14 @@ The decoder has three states.
 The event queue holds 32 events and accepts up to 8 in a cycle. The value
 queue holds 16 values, and a value is reserved when its marked event is
 written. An event that finds the event queue full, or a marked event that
-finds the value queue full, is dropped, sets ``STATUS.EVENT_OVERFLOW`` and puts
-the decoder into discard. The value of a cycle-count packet whose marked event
-was dropped goes to the unattributed-cycles register. Fullness is judged
-without the walker's pops of the same cycle, so an overflow can occur one
-cycle before the queue is full. With the walker stalled and both queues empty,
-exactly 32 events and 16 values are taken.
+finds the value queue full, is dropped, sets ``STATUS.EVENT_OVERFLOW`` and
+puts the decoder into discard. The header that released the dropped event
+starts its own packet in the discard state, so a sync header becomes the
+recovering sync. The value of a cycle-count packet whose marked event was
+dropped goes to the unattributed-cycles register. Fullness is judged without
+the walker's pops of the same cycle, so an overflow can occur one cycle before
+the queue is full. With the walker stalled and both queues empty, exactly 32
+events and 16 values are taken.
 
 A protocol error sets ``STATUS.PROTOCOL_ERROR`` and puts the decoder into
 discard. The errors are an unknown header, a header that arrives before the
@@ -250,10 +252,15 @@ Block map
 
 The map holds 4,096 records of 39 bits, written and read over APB while
 ``CTRL.ENABLE`` is 0. While ``CTRL.ENABLE`` is 0 the trace input is ignored,
-and the decoder, its queues, the walker and the spreader are empty. Clearing
-``CTRL.ENABLE`` drops the blocks of the open interval, which stay counted in
-``BLOCK_COUNT``. The unattributed-cycles register and ``BLOCK_COUNT`` keep
-their values.
+and the decoder, its queues and the walker are empty. The timestamp queue
+keeps its records and sends them. Clearing ``CTRL.ENABLE`` drops the blocks of
+the open interval, which stay counted in ``BLOCK_COUNT``. Intervals closed
+before the clear are applied whole. An interval counts as closed when the
+walker closed it (at its marked block, a sync or the 32-block limit) before
+the clear reached the walker. The spreader is cleared only by a core reset, so
+it goes on issuing every closed interval as credits allow, and it is empty
+once they are issued. The unattributed-cycles register and ``BLOCK_COUNT``
+keep their values.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +476,8 @@ Slice registers
    * - 2
      - ``MERGES``
      - read, a write clears
-     - updates merged in the combining buffers, 32 bits, wraps
+     - updates merged in the combining buffers, 32 bits, wraps; the count
+       depends on timing and is at most ``UPDATES``
    * - 3
      - ``CONFIG``
      - read only
@@ -496,10 +504,11 @@ Record stream
 -------------
 
 A word is transferred at each rising edge of ``clk`` where ``rec_valid`` and
-``rec_ready`` are both high. While ``rec_valid`` is high and ``rec_ready`` low,
-``rec_data`` holds. After a core reset ``rec_valid`` stays low until
-``CTRL.STREAM_EN`` is set. The host must discard any partial frame and restart
-its parser before it sets ``CTRL.STREAM_EN``.
+``rec_ready`` are both high. Once ``rec_valid`` is high it stays high, and
+``rec_data`` holds, until the word is taken. Only a core reset drops a word.
+After a core reset ``rec_valid`` stays low until ``CTRL.STREAM_EN`` is set.
+The host must discard any partial frame and restart its parser before it sets
+``CTRL.STREAM_EN``.
 
 Records are frames of 64-bit words. Frames never interleave.
 
@@ -559,9 +568,11 @@ APB
 Accesses follow the APB protocol with wait states: ``apb_sel`` high and
 ``apb_enable`` low for the setup cycle, then ``apb_enable`` high until
 ``apb_ready``. Every register is in the core domain, so an access takes
-several ``pclk`` cycles. A register read typically takes 77 ``clk`` cycles
-from its setup cycle to ``apb_ready``. An access completes with ``apb_slverr``
-high and no effect when:
+several ``pclk`` cycles. At the rated clocks, a read of a core register has
+``apb_ready`` high at the sixth rising edge of ``pclk`` after its setup edge
+(59 to 61 ``clk`` cycles), and a read of a slice register at the seventh (69
+to 71), whatever the phase of the two clocks. An access completes with
+``apb_slverr`` high and no effect when:
 
 * the core is not ready (in reset, or a clear sweep has not ended),
 * a core reset occurs while it is pending,
@@ -586,8 +597,8 @@ the write.
    * - ``0x000``
      - ``CTRL``
      - read, write
-     - 0 ``ENABLE``; 1 ``STREAM_EN`` (a write of 1 sets it, only a core reset
-       clears it)
+     - 0 ``ENABLE`` (a write of 1 while it is 1 has no effect); 1
+       ``STREAM_EN`` (a write of 1 sets it, only a core reset clears it)
    * - ``0x004``
      - ``STATUS``
      - read, write 1 to clear
@@ -601,7 +612,7 @@ the write.
    * - ``0x00C``
      - ``DRAIN``
      - read, write
-     - 0 ``START`` (write); reads the drain busy bit
+     - 0 ``START`` on a write, ``DRAIN_BUSY`` on a read
    * - ``0x010``
      - ``UNATTR_LO``
      - read
@@ -621,8 +632,8 @@ the write.
    * - ``0x024``
      - ``MAP_DATA_LO``
      - read, write
-     - a write stages bits 31:0; a read returns bits 31:0 of record
-       ``MAP_ADDR``
+     - a write stages bits 31:0, which stay until the next ``MAP_DATA_LO``
+       write; a read returns bits 31:0 of record ``MAP_ADDR``
    * - ``0x028``
      - ``MAP_DATA_HI``
      - read, write
@@ -652,11 +663,16 @@ domain, and every register that is reset has a synchronous reset.
        and the error flag, which are loaded only when a newly accepted
        request completes. Queues, the record FIFO and the output register
        are emptied, ``rec_valid`` is low and the trace input is ignored. The
-       map keeps its contents. When the reset ends each slice clears its
-       buckets and then returns its credits. Core-ready is low until every
-       slice has returned its initial credits (171 ``clk`` cycles after
-       ``rst_n`` rises, as measured). A pending APB access completes with
-       ``apb_slverr``.
+       map keeps its contents. Every register then reads 0, ``MAP_ADDR`` and
+       the staged ``MAP_DATA_LO`` bits included, except ``MAP_DATA_LO`` and
+       ``MAP_DATA_HI``, which read the map, and the slices' ``CONFIG``, which
+       reads ``BANKS``. When the reset ends each slice clears its buckets and
+       then returns its credits. Core-ready is low until every slice has
+       returned its initial credits. It is set at the 145th ``clk`` edge after
+       the first edge that samples ``rst_n`` high, about 146 cycles after
+       ``rst_n`` rises, after every reset alike. An access set up 157 or more
+       cycles after the rise completes without ``apb_slverr``. A pending APB
+       access completes with ``apb_slverr``.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - The APB half is reset: ``apb_ready`` is low from the fourth ``pclk``
@@ -704,9 +720,9 @@ Where requests meet
      - the event is dropped, ``EVENT_OVERFLOW`` is set, and the walk resumes
        at the next sync
    * - a walk error and trace words still being decoded
-     - the order is free: events of words already past admission are
-       consumed by the walker as dropped events, later ones are dropped by the
-       decoder, and the walk resumes at the next sync in either case
+     - the walker drops the events up to the next sync in the stream, whether
+       the decoder had decoded that sync before the error or not, and the walk
+       resumes at it
    * - a full timestamp queue
      - the record is dropped and counted
    * - a new timestamp record and a full timestamp queue that releases one in

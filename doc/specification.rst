@@ -132,10 +132,8 @@ cut short owes the value 0. A branch event is held back until the next atom,
 target, sync or cycle-count header has been decoded, because only that header
 tells whether the event ends an interval.
 
-A walk error reaches the decoder as a registered pulse about 5 cycles after
-the word's port register. The decoder then enters discard and drops its
-pending event, so which events of the words in flight are dropped depends on
-timing.
+The decoder is not told of walk errors, because the walker drops the events
+up to the next sync itself.
 
 The decoder pairs each timestamp with the running sum as a correlation
 record. The sum counts every cycle-count packet completed in earlier words,
@@ -166,6 +164,10 @@ each have at least 3 free entries, counting the blocks still on their way.
 When the front end is idle, a trace word gives its first update group 24
 cycles after it is taken.
 
+The walker's clock gate is open while the walker is not stalled and during a
+core reset. A disable that arrives while the walker is stalled reaches it at
+its next clock edge, and the walker takes no event until then.
+
 An APB map read returns its data 3 cycles after the request, and a map write
 completes without waiting.
 
@@ -186,6 +188,10 @@ The longest interval handled exactly is 32 blocks. The probe's cycle-count
 threshold is set to stay within it. Cycles that no block can take go to the
 48-bit unattributed-cycles register, so the histogram cycles and that register
 together hold every packet's cycles.
+
+The spreader is cleared only by a core reset. A disable takes the blocks of
+the open interval out of the interval buffer, and the spreader goes on issuing
+the intervals closed before it (Interface, section "Block map").
 
 Distributor and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,8 +216,8 @@ core-ready. The stall fans out across the whole front end, and registering it
 gives that fan-out a full cycle.
 
 Core-ready rises when every slice's counter has reached 32 after a core
-reset, so every sweep has ended and every initial credit is home. In
-simulation core-ready rises 171 ``clk`` cycles after ``rst_n``.
+reset, so every sweep has ended and every initial credit is home. Its timing
+after ``rst_n`` is given in the Interface chapter (section "Resets").
 
 Drain control and record FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,7 +234,8 @@ Room in the record FIFO is reserved when a frame's header issues (17 words for
 a drain frame, 3 for a timestamp frame) and freed when a word moves into the
 output register. A frame starts only when its whole reservation fits. At a
 frame boundary a waiting timestamp frame goes before the next drain frame, and
-one timestamp frame is in flight at a time.
+one timestamp frame is in flight at a time, so the timestamp queue sends at
+most one record every 8 ``clk`` cycles.
 
 Each drain request reads one bucket and writes zero through its bank
 pipeline, so forwarding orders it against updates in flight and every update
