@@ -74,11 +74,11 @@
       "+test=reset_minimum +seed=5 +pclk_ps=10007",
       "+test=reset_phase_core +pclk_ps=10003",
       "+test=reset_phase_apb +pclk_phase_ps=6100",
-      "+test=overflow +seed=3",
+      "+test=overflow,late_walk_error +seed=3",
       "+test=intervals +seed=7 +pclk_ps=9995",
       "+test=credits +seed=11",
       "+test=reset_minimum +seed=9 +pclk_phase_ps=2900",
-      "+test=intervals +seed=12 +pclk_ps=10011 +pclk_phase_ps=8200"
+      "+test=intervals,disable_spread +seed=12 +pclk_ps=10011 +pclk_phase_ps=8200"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,12 +27,26 @@ of them with the model. Throughout every run it also checks that:
 * ``apb_ready`` is low from the end of a minimum APB reset until the next
   access, and no access waits more than 64 ``pclk`` cycles.
 
+Wherever the bench checks ``TIMESTAMP_DROPS``, it also requires
+``STATUS.TIMESTAMP_DROP`` to be set exactly when a record has been dropped
+since the last clear of the flag or the last core reset. A clear of the flag
+leaves earlier drops in ``TIMESTAMP_DROPS``, so the flag and the counter are
+compared with their own counts. The bench writes ``STATUS`` only while no
+trace word is on its way, so a clear of the flag never meets a drop in the
+same cycle (Interface, "Where requests meet"). The check fails on a copy of
+the RTL whose flag never sets again after a clear, and on one whose flag sets
+only at the second drop after a clear.
+
 ``clk`` has a period of 1.0 ns. ``pclk`` runs near 10 ns, with its period and
 phase set for each run (``+pclk_ps``, ``+pclk_phase_ps``), so the two clocks
-slide against each other. ``+seed`` sets the stimulus. A run ends with
-``BENCH PASS`` or ``BENCH FAIL``, and it fails after 20 errors or 150,000
-cycles (300,000 for ``+test=reset_alone`` and ``+test=reset_minimum``). The sign-off simulation is two-state, so unknowns after reset are left
-to the four-state reset simulation below.
+slide against each other. ``+seed`` sets the stimulus. ``+test`` names one
+test or several separated by commas, which run in turn, each from its own
+power-on. Sign-off allows at most twelve runs, so ``+test=late_walk_error``
+and ``+test=disable_spread`` follow other tests in the same run. A run ends
+with ``BENCH PASS`` or ``BENCH FAIL``, and it fails after 20 errors or when
+one of its tests passes 150,000 cycles (300,000 for ``+test=reset_alone`` and
+``+test=reset_minimum``). The sign-off simulation is two-state, so unknowns
+after reset are left to the four-state reset simulation below.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +121,12 @@ to the four-state reset simulation below.
        three of them 1,048,575. ``CTRL.ENABLE`` cleared and set again with
        stray bytes before the first header, and map access refused while it
        is set. Packets split over words and idle cycles. The timestamp queue
-       full while the host is stalled, and ``TIMESTAMP_DROPS`` cleared.
-       Random traffic with marked syncs.
+       full while the host is stalled, and ``TIMESTAMP_DROPS`` and
+       ``STATUS.TIMESTAMP_DROP`` cleared. Then one record dropped alone, so
+       that the flag must set again, the flag cleared alone while the counter
+       keeps its count, and one more record dropped alone. A record is
+       dropped alone by sending one more record than the stalled stream kept
+       the first time. Random traffic with marked syncs.
      - DR-3, DR-9, DR-10, R2-2 (``CTRL.ENABLE`` path), R2-4
    * - ``+test=credits``
      - Four-bucket blocks into one slice at four updates a cycle, right
@@ -119,6 +137,37 @@ to the four-state reset simulation below.
        short of credits while most groups go to the other slices
        (``FIGURE contention_blocks_per_cycle``, below).
      - DR-8, R2-3, ECO B
+   * - ``+test=late_walk_error`` (after ``+test=overflow``, seed 3)
+     - A walk error found long after the decoder has taken the sync that
+       follows it. 400 fall-through blocks lead to a loop of seven
+       conditional blocks and a jump. A sync to the first block and a target
+       at the loop's first conditional block go at cycle 0, and a sync into
+       the loop with six taken atoms at cycle 160. ``STATUS.WALK_ERROR`` must
+       still be clear at cycle 165. The walker reaches the target near cycle
+       400, sets the flag, adds the target's 5,000 cycles to the unattributed
+       cycles and restarts at the queued sync, so ``BLOCK_COUNT`` reads 406 at
+       cycle 600. Ten taken atoms from cycle 1000 must then be walked, to 416
+       blocks, with their 7,000 cycles spread over the ten blocks and 13,000
+       cycles in the drained buckets.
+     -
+   * - ``+test=disable_spread`` (after ``+test=intervals``, seed 12)
+     - ``CTRL.ENABLE`` cleared while the spreader issues a closed interval.
+       A sync and one taken atom walk 400 fall-through blocks of 64
+       instructions, whose intervals close at the 32-block limit with zero
+       cycles, and ``CTRL`` is written 0 between 60 and 300 cycles after the
+       words, in three starts. After 300 quiet cycles the drained
+       instructions must number exactly ``BLOCK_COUNT`` / 32, rounded down,
+       times 2,048. Three more starts aim the clear at a chain of syncs to
+       the jump block, some marked and some after a walk error, which the
+       walker takes without walking a block, and two clear random traffic
+       with nonzero cycle counts a few hundred blocks behind the decoder.
+       Every start is exact against the model.
+     -
+
+Both runs fail on a copy of the RTL in which a walk error puts the decoder
+into the discard state and a clear of ``CTRL.ENABLE`` clears the spreader.
+There ``BLOCK_COUNT`` stays at 406, and the drained instructions fall short of
+the closed intervals (17,856 after 325 blocks, against 20,480).
 
 ECO B's gain is shown by the contended-slice walk of ``+test=credits``. A
 chain of 65 blocks is walked while the drain passes slice 1: 20 one-bucket
@@ -175,13 +224,28 @@ states, walks the map, spreads each interval's cycles, and keeps the bucket
 sums and counts, ``BLOCK_COUNT``, the unattributed cycles, the sticky flags,
 each slice's update count and the timestamp records with their cycle sums.
 The bench compares totals once the traffic has settled, never cycle by cycle.
+A walk error leaves the model's decoder running, and the walker alone drops
+events up to the next sync, however far it lags the decoder. A clear of
+``CTRL.ENABLE`` drops the open interval and empties the decoder, its queues
+and the walker, while every interval closed before it stays whole.
+
 Where the Interface chapter leaves an outcome to timing, the bench reads the
-outcome from the design and sets the model to it. The one such case is the
-event at which an overflow occurs in ``+test=overflow``. The bench counts the
-events accepted before it from ``BLOCK_COUNT``. They must number 32 to 48 for
-atoms at eight a cycle, exactly 17 (a sync and 16 marked atoms) when a marked
-atom finds the value queue full, and 32 or 33 when plain atoms fill the event
-queue behind a full value queue.
+outcome from the design and sets the model to it. There are two such cases.
+The first is the event at which an overflow occurs in ``+test=overflow``. The
+bench counts the events accepted before it from ``BLOCK_COUNT``. They must
+number 32 to 48 for atoms at eight a cycle, exactly 17 (a sync and 16 marked
+atoms) when a marked atom finds the value queue full, and 32 or 33 when plain
+atoms fill the event queue behind a full value queue.
+
+The second is the walker's last step before a clear of ``CTRL.ENABLE`` in
+``+test=disable_spread``. Every trace word has been taken by then, and the
+model's walker waits until the design has settled. The bench reads
+``BLOCK_COUNT``, the unattributed cycles, ``STATUS`` and each slice's
+``UPDATES``. The model walks to that block count and then takes the events
+that walk no block (syncs, walk errors and events dropped by the walker) one
+at a time until its counters equal the design's. Any such step that changes
+a bucket closes at least one block and so raises some slice's ``UPDATES``, so
+the buckets that follow are exact.
 
 Slice bench
 -----------

@@ -8,15 +8,15 @@
  
      logic [UNATTR_W-1:0] unattributed;
      logic [31:0] block_count;
-@@ -143,6 +144,7 @@
-       drop_flag_cleared = 0;
+@@ -152,6 +153,7 @@
+       drop_flag_records = 0;
        clear_buckets();
        clear_updates();
 +      foreach (carry_flag[s, k]) carry_flag[s][k] = 0;
        unattributed = '0;
        block_count = '0;
        event_overflow = 0;
-@@ -191,6 +193,18 @@
+@@ -218,6 +220,18 @@
        return bucket_word(bucket_sum[b], bucket_count[b]);
      endfunction
  
@@ -35,7 +35,7 @@
      // STATUS bits that the stream decides
      function logic [4:0] status_flags();
        return {walk_error, 1'b0, interval_limit, protocol_error, event_overflow};
-@@ -450,6 +464,16 @@
+@@ -527,6 +541,16 @@
        end
      endfunction
  
@@ -52,7 +52,7 @@
      // spreader
      function void close_interval(longint cycles, bit valued);
        longint instructions;
-@@ -484,8 +508,7 @@
+@@ -561,8 +585,7 @@
            if (extra < 0) extra = 0;
            if (extra > count) extra = count;
            share = quotient * count + extra;
@@ -355,7 +355,7 @@
      join_none
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -1267,7 +1267,8 @@
+@@ -1296,7 +1296,8 @@
          fail($sformatf("%s: unattributed cycles %0d, expected %0d", label, unattributed, model.unattributed));
        reg_expect(ADDR_STATUS, 32'(model.status_flags()), 32'h17, {label, ": STATUS"});
        for (int s = 0; s < SLICES; s++) begin
@@ -365,7 +365,7 @@
          reg_read(slice_address(s, SLICE_UPDATES), updates[s]);
          if (updates[s] !== model.slice_updates[s])
            fail($sformatf("%s: slice %0d UPDATES %0d, expected %0d", label, s, updates[s], model.slice_updates[s]));
-@@ -1386,6 +1387,7 @@
+@@ -1420,6 +1421,7 @@
        reg_expect(ADDR_MAP_ADDR, 32'h123, 32'hFFF, "MAP_ADDR width");
        for (int s = 0; s < SLICES; s++) begin
          reg_write(slice_address(s, SLICE_STATUS), 32'hFFFF);

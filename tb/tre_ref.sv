@@ -100,7 +100,10 @@ package tre_ref_pkg;
     bit protocol_error;
     bit interval_limit;
     bit walk_error;
-    bit drop_flag_cleared;
+
+    // records dropped since the last clear of STATUS.TIMESTAMP_DROP, the first of them by its place in the stream
+    int drop_flag_first;
+    int drop_flag_records;
 
     logic [TIMESTAMP_W-1:0] cycle_sum;
     logic [TIMESTAMP_W-1:0] stamp_time [$];
@@ -122,6 +125,11 @@ package tre_ref_pkg;
     int position;
     walked_block_t interval [$];
 
+    // where a disable stops the walker is timing, so the walk can wait and then run to the design's count
+    bit walk_held;
+    bit walk_bounded;
+    logic [31:0] walk_bound;
+
     string fault;
 
     function new();
@@ -140,7 +148,8 @@ package tre_ref_pkg;
 
     // a core reset keeps the map
     function void core_reset();
-      drop_flag_cleared = 0;
+      drop_flag_first = 0;
+      drop_flag_records = 0;
       clear_buckets();
       clear_updates();
       unattributed = '0;
@@ -165,6 +174,9 @@ package tre_ref_pkg;
       walker_dropping = 0;
       position = 0;
       interval.delete();
+      walk_held = 0;
+      walk_bounded = 0;
+      walk_bound = '0;
     endfunction
 
     // rise of CTRL.ENABLE
@@ -174,6 +186,21 @@ package tre_ref_pkg;
       packet = PACKET_NONE;
       cycles_to_event = 0;
       cycle_sum = '0;
+    endfunction
+
+    // fall of CTRL.ENABLE: the front end empties and the open interval is dropped, its blocks still counted
+    function void enable_fall();
+      decode_state = DECODE_ALIGN;
+      pending_valid = 0;
+      packet = PACKET_NONE;
+      cycles_to_event = 0;
+      overflow_after = -1;
+      event_queue.delete();
+      walker_idle = 1;
+      walker_dropping = 0;
+      interval.delete();
+      walk_held = 0;
+      walk_bounded = 0;
     endfunction
 
     function void clear_buckets();
@@ -197,11 +224,19 @@ package tre_ref_pkg;
     endfunction
 
     function void clear_status(logic [4:0] mask);
-      if (mask[3]) drop_flag_cleared = 1;
+      if (mask[3]) begin
+        drop_flag_first = stamp_time.size();
+        drop_flag_records = 0;
+      end
       if (mask[0]) event_overflow = 0;
       if (mask[1]) protocol_error = 0;
       if (mask[2]) interval_limit = 0;
       if (mask[4]) walk_error = 0;
+    endfunction
+
+    // the record at this place in the stream was dropped
+    function void stamp_dropped(int index);
+      if (index >= drop_flag_first) drop_flag_records++;
     endfunction
 
     // the next event written is accepted this many times more, then one is dropped
@@ -358,9 +393,51 @@ package tre_ref_pkg;
 
     // walker
 
+    function bit walk_stopped();
+      return walk_held || (walk_bounded && block_count == walk_bound);
+    endfunction
+
+    function void hold_walk();
+      walk_held = 1;
+    endfunction
+
+    function void walk_to(logic [31:0] count);
+      walk_held = 0;
+      walk_bounded = 1;
+      walk_bound = count;
+      if (!walker_idle && !walker_dropping) follow_fall_through();
+      run_walker();
+    endfunction
+
+    // blocks still to walk: a queued event, or a run of fall-through blocks under way
+    function bit walk_pending();
+      if (event_queue.size() != 0) return 1;
+      if (walker_idle || walker_dropping || !map_written[position]) return 0;
+      return record_kind(map_record[position]) == KIND_FALL;
+    endfunction
+
+    // takes the head event when the walker would take it without walking a block: a sync, a walk error or
+    // an event dropped while idle or dropping
+    function bit take_unwalked();
+      branch_event_t head;
+      logic [1:0] kind;
+      if (event_queue.size() == 0 || fault != "") return 0;
+      head = event_queue[0];
+      if (head.marked && !head.valued) return 0;
+      if (!walker_idle && !walker_dropping && head.kind != EVENT_SYNC) begin
+        if (!map_written[position]) return 0;
+        kind = record_kind(map_record[position]);
+        if (kind == KIND_FALL || (head.kind == EVENT_ATOM) != (kind == KIND_INDIRECT)) return 0;
+      end
+      void'(event_queue.pop_front());
+      consume(head);
+      return 1;
+    endfunction
+
     function void run_walker();
       branch_event_t head;
       while (event_queue.size() != 0) begin
+        if (walk_stopped()) return;
         if (event_queue[0].marked && !event_queue[0].valued) return;
         head = event_queue.pop_front();
         consume(head);
@@ -387,11 +464,11 @@ package tre_ref_pkg;
         return;
       end
       kind = record_kind(map_record[position]);
+      // the walker alone drops events up to the next sync, and the decoder is not told
       if ((head.kind == EVENT_ATOM) == (kind == KIND_INDIRECT)) begin
         walk_error = 1;
         walker_dropping = 1;
         if (head.marked) unattributed = unattributed + UNATTR_W'(head.value);
-        enter_discard();
         return;
       end
 
@@ -423,7 +500,7 @@ package tre_ref_pkg;
     function void follow_fall_through();
       int steps;
       steps = 0;
-      while (fault == "") begin
+      while (fault == "" && !walk_stopped()) begin
         if (!map_written[position]) begin
           fault = $sformatf("walk reached unwritten map record %0d", position);
           return;

@@ -55,6 +55,21 @@ module tre_tb;
   localparam int CONTENTION_SINGLES = 20;
   localparam int CONTENTION_QUADS = 7;
   localparam int CONTENTION_WINDOW = 500;
+  localparam int REGION_LATE = 'hC00;
+  localparam int LATE_FALLS = 400;
+  localparam int LATE_LOOP = 8;
+  localparam int REGION_SPREAD = 'hE00;
+  localparam int SPREAD_FALLS = 400;
+  localparam int SPREAD_STARTS = 3;
+  localparam int SPREAD_QUIET = 300;
+  localparam int REGION_CUT = 'hFA0;
+  localparam int CUT_DECISIONS = 6;
+  localparam int CUT_STARTS = 2;
+  localparam int CUT_BURST = 20;
+  localparam int CUT_MARKS = 10;
+  localparam int CHAIN_STARTS = 3;
+  localparam int CHAIN_EVENTS = 24;
+  localparam int CHAIN_AIM = 30;
 
   // hot buckets of the same-bucket run
   localparam int HOT_BUCKET = 1 * SLICE_BUCKETS + 5 * BANKS + 3;
@@ -139,8 +154,10 @@ module tre_tb;
   real pclk_period_ns;
   real pclk_phase_ns;
   string test_name;
+  string test_list [$];
   int seed;
   int watchdog_cycles;
+  longint test_start;
 
   tre_ref model;
   int errors;
@@ -168,6 +185,7 @@ module tre_tb;
   int gen_taken_percent;
   int gen_targets [$];
   int forced_targets [$];
+  longint gen_walked;
   logic [TIMESTAMP_W-1:0] stamp_clock;
   bit traffic_run;
   bit traffic_busy;
@@ -489,6 +507,7 @@ module tre_tb;
       fail($sformatf("timestamp frame words %h %h have bits 63:48 set", time_word, sum_word));
     total = model.stamp_time.size();
     while (stamp_cursor < total && model.stamp_time[stamp_cursor] != time_word[47:0]) begin
+      model.stamp_dropped(stamp_cursor);
       stamp_cursor++;
       stamps_skipped++;
     end
@@ -528,6 +547,14 @@ module tre_tb;
     int drained_which [$];
     int drained_cycles [$];
     int drained_counts [$];
+    logic [7:0] packet_bytes [$];
+    int cut_runs [$];
+    logic [31:0] cut_blocks;
+    int cut_steps;
+    bit cut_inside;
+    int cut_inside_count;
+    int cut_lag;
+    int chain_hits;
 
     // packets
 
@@ -603,6 +630,7 @@ module tre_tb;
       walked = 1 + gen_follow();
       if (kind == KIND_INDIRECT) put_target(gen_position, walked);
       else put_atom(taken, walked);
+      gen_walked += walked;
       gen_interval += walked;
       gen_trailing = walked - 1;
     endfunction
@@ -622,6 +650,7 @@ module tre_tb;
         put_cycles(random_cycles());
         gen_interval = 0;
       end
+      gen_walked += walked;
       gen_interval += walked;
     endfunction
 
@@ -1299,15 +1328,20 @@ module tre_tb;
       logic [31:0] drops;
       logic [31:0] status;
       int total;
+      int flag_records;
       total = model.stamp_time.size();
       reg_read(ADDR_DROPS, drops);
       reg_read(ADDR_STATUS, status);
       if (int'(drops[15:0]) != stamps_skipped + total - stamp_cursor)
         fail($sformatf("%s: TIMESTAMP_DROPS %0d, but %0d of %0d records are missing", label, drops[15:0],
                        stamps_skipped + total - stamp_cursor, total));
-      // clearing STATUS alone leaves earlier drops counted, so after such a clear the flag may be low
-      if (model.drop_flag_cleared ? (status[3] && drops[15:0] == 0) : (status[3] !== (drops[15:0] != 0)))
-        fail($sformatf("%s: STATUS.TIMESTAMP_DROP %b with %0d drops", label, status[3], drops[15:0]));
+      // records not yet received are dropped, since the stream has settled
+      flag_records = model.drop_flag_records;
+      for (int i = stamp_cursor; i < total; i++)
+        if (i >= model.drop_flag_first) flag_records++;
+      if (status[3] !== (flag_records != 0))
+        fail($sformatf("%s: STATUS.TIMESTAMP_DROP %b with %0d records dropped since its last clear (%0d drops)",
+                       label, status[3], flag_records, drops[15:0]));
       if (int'(drops[15:0]) < minimum_drops)
         fail($sformatf("%s: %0d drops, at least %0d expected", label, drops[15:0], minimum_drops));
       note($sformatf("%s: %0d timestamp records, %0d received, %0d dropped", label, total, stamps_received,
@@ -1997,12 +2031,16 @@ module tre_tb;
     task random_state();
       int writes;
       int choice;
+      int stamp_percent;
+      int idle_percent;
       if (!ctrl_enable) begin
         enable(chance(70));
         gen_start(gen_targets[random_below(gen_targets.size())]);
       end
       ready_percent = random_range(20, 100);
-      start_traffic(random_range(0, 20), random_range(0, 30), 50);
+      stamp_percent = random_range(0, 20);
+      idle_percent = random_range(0, 30);
+      start_traffic(stamp_percent, idle_percent, 50);
       writes = random_range(2, 6);
       for (int i = 0; i < writes; i++) begin
         wait_cycles(random_range(20, 300));
@@ -2011,9 +2049,14 @@ module tre_tb;
           0: reg_write(ADDR_MAP_ADDR, random32());
           1: reg_write(ADDR_CTRL, 32'h3);
           2: if (drain_next < 0 && !drain_open) reg_write(ADDR_DRAIN, 1);
+          // the trace pauses, so that no record is dropped in the cycle of the clear
           3: begin
+            stop_traffic();
+            while (trace_queue.size() != 0) @(negedge clk);
+            wait_cycles(20);
             reg_write(ADDR_STATUS, 32'h1F);
             model.clear_status(5'h1F);
+            start_traffic(stamp_percent, idle_percent, 50);
           end
           default: reg_write(ADDR_MAP_ADDR, 0);
         endcase
@@ -2487,9 +2530,31 @@ module tre_tb;
       check_stamps("errors timestamps", 0);
     endtask
 
+    // With the host stalled from an empty record FIFO the stream holds the same number of records each time, so
+    // one record more than that is dropped alone. The records come 12 or more cycles apart, slower than the one
+    // record in 8 cycles that the timestamp queue sends, so that only the full FIFO makes it drop.
+    task drop_one_record(string label, int kept, int total_drops);
+      logic [31:0] drops;
+      ready_percent = 0;
+      for (int n = 0; n <= kept; n++) begin
+        put_stamp();
+        put_gap(random_range(12, 20));
+      end
+      pack_stream(0, 50);
+      settle();
+      wait_cycles(200);
+      ready_percent = 100;
+      settle();
+      check_stamps(label, total_drops);
+      reg_read(ADDR_DROPS, drops);
+      if (drops[15:0] != 16'(total_drops))
+        fail($sformatf("stimulus: %s: TIMESTAMP_DROPS %0d, expected %0d", label, drops[15:0], total_drops));
+    endtask
+
     task test_intervals();
       logic [31:0] value;
       int records;
+      int kept;
       boot();
       build_chain_region();
       build_mixed_region();
@@ -2533,6 +2598,7 @@ module tre_tb;
 
       // a rise of ENABLE aligns the decoder and restarts the cycle sum
       reg_write(ADDR_CTRL, 32'h0);
+      model.enable_fall();
       reg_expect(ADDR_CTRL, 32'h2, 32'h3, "STREAM_EN stays set when ENABLE falls");
       reg_write(ADDR_MAP_ADDR, REGION_CHAIN + 5);
       reg_expect(ADDR_MAP_LO, model.map_record[REGION_CHAIN + 5][31:0], 32'hFFFFFFFF, "map read with ENABLE low");
@@ -2587,15 +2653,24 @@ module tre_tb;
       settle();
       check_stamps("timestamp queue full", 1);
       reg_read(ADDR_DROPS, value);
-      if (100 - int'(value[15:0]) < FIFO_WORDS / 3 + TIMESTAMP_QUEUE)
-        fail($sformatf("%0d of 100 records kept, a 128-word FIFO and a 4-entry queue hold %0d", 100 - value[15:0],
+      kept = 100 - int'(value[15:0]);
+      if (kept < FIFO_WORDS / 3 + TIMESTAMP_QUEUE)
+        fail($sformatf("%0d of 100 records kept, a 128-word FIFO and a 4-entry queue hold %0d", kept,
                        FIFO_WORDS / 3 + TIMESTAMP_QUEUE));
       reg_write(ADDR_DROPS, 0);
       reg_expect(ADDR_DROPS, 0, 32'hFFFF, "TIMESTAMP_DROPS after a write");
       stamps_skipped = 0;
       stamp_cursor = model.stamp_time.size();
       reg_write(ADDR_STATUS, 32'h8);
+      model.clear_status(5'h08);
       reg_expect(ADDR_STATUS, 0, 32'h8, "TIMESTAMP_DROP after a write of 1");
+
+      // the flag sets again at the first drop after its clear, and a clear of the flag alone leaves the count
+      drop_one_record("one record dropped after both clears", kept, 1);
+      reg_write(ADDR_STATUS, 32'h8);
+      model.clear_status(5'h08);
+      check_stamps("TIMESTAMP_DROP cleared alone", 0);
+      drop_one_record("one record dropped after the flag alone was cleared", kept, 2);
 
       workload_targets();
       gen_sync(REGION_WORKLOAD, 0);
@@ -2781,6 +2856,325 @@ module tre_tb;
       contended_slice();
     endtask
 
+    // packets placed in whole words, padded
+
+    function void add_packet(logic [7:0] header, longint value, int count);
+      packet_bytes.push_back(header);
+      for (int i = 0; i < count; i++) packet_bytes.push_back({1'b0, 7'(value >> (7 * i))});
+    endfunction
+
+    function void push_packets();
+      push_words(packet_bytes);
+      packet_bytes.delete();
+    endfunction
+
+    function longint drained_instruction_total();
+      longint total;
+      total = 0;
+      foreach (drain_total[b]) total += longint'(drain_total[b][23:0]);
+      return total;
+    endfunction
+
+    function longint drained_cycle_total();
+      longint total;
+      total = 0;
+      foreach (drain_total[b]) total += longint'(drain_total[b][63:24]);
+      return total;
+    endfunction
+
+    // fall-through blocks ahead of a loop of conditional blocks, each taken to the next, closed by a jump back
+    function void build_late_region();
+      int offset;
+      int first;
+      first = REGION_LATE + LATE_FALLS;
+      for (int j = 0; j < LATE_FALLS; j++) begin
+        offset = random_below(16);
+        add_record(REGION_LATE + j, KIND_FALL, random_range(1, 64 - offset), offset, random_below(BUCKETS), 0);
+      end
+      for (int j = 0; j < LATE_LOOP; j++) begin
+        offset = random_below(16);
+        add_record(first + j, j == LATE_LOOP - 1 ? KIND_JUMP : KIND_COND, random_range(1, 64 - offset), offset,
+                   random_below(BUCKETS), j == LATE_LOOP - 1 ? first : first + j + 1);
+      end
+      add_region(REGION_LATE, LATE_FALLS + LATE_LOOP);
+    endfunction
+
+    // The walker reaches the target at the loop's first block about 400 cycles after the start, long after the
+    // decoder has taken the sync into the loop, where the walk restarts. The atoms of cycle 1000 must then be
+    // walked.
+    task test_late_walk_error();
+      longint start;
+      logic [31:0] status;
+      int loop;
+      loop = REGION_LATE + LATE_FALLS;
+      boot();
+      build_late_region();
+      load_map();
+      enable(1);
+      ready_percent = 100;
+
+      start = cycle;
+      add_packet(8'hC0, REGION_LATE, 2);
+      add_packet(8'hB0, loop, 2);
+      add_packet(8'hA0, 5000, 3);
+      push_packets();
+      push_idle(148);
+      add_packet(8'h80, 0, 0);
+      push_packets();
+      push_idle(9);
+      add_packet(8'hC0, loop + 2, 2);
+      push_packets();
+      for (int n = 0; n < 6; n++) add_packet(8'h91, 0, 0);
+      push_packets();
+      add_packet(8'hA0, 6000, 3);
+      push_packets();
+      push_idle(837);
+      for (int n = 0; n < 10; n++) begin
+        add_packet(8'h91, 0, 0);
+        push_packets();
+        push_idle(1);
+      end
+      add_packet(8'hA0, 7000, 3);
+      push_packets();
+      push_idle(1);
+      stamp_clock = stamp_clock + TIMESTAMP_W'(random_range(1, 5000));
+      add_packet(8'hD0, longint'(stamp_clock), 7);
+      push_packets();
+
+      // the decoder takes the sync into the loop before the walker reaches the target
+      while (cycle < start + 165) @(negedge clk);
+      reg_read(ADDR_STATUS, status);
+      if (status[4]) fail("stimulus: the walk error came before the decoder took the sync at cycle 160");
+
+      while (cycle < start + 600) @(negedge clk);
+      reg_expect(ADDR_BLOCKS, LATE_FALLS + 6, 32'hFFFFFFFF, "late walk error: BLOCK_COUNT after the restart");
+      reg_expect(ADDR_STATUS, 32'h10, 32'h10, "late walk error: STATUS.WALK_ERROR");
+      if (cycle >= start + 1000) fail("stimulus: the reads after the restart ran into the atoms of cycle 1000");
+      if (model.block_count != LATE_FALLS + 6)
+        fail($sformatf("stimulus: the model walked %0d blocks by cycle 600", model.block_count));
+      note($sformatf("late walk error: WALK_ERROR clear at cycle 165, set at cycle 600 with BLOCK_COUNT %0d",
+                     LATE_FALLS + 6));
+
+      settle();
+      check_counters("late walk error");
+      start_drain();
+      wait_drain(60.0);
+      if (drained_cycle_total() != 13000)
+        fail($sformatf("late walk error: %0d cycles drained, expected 6000 and 7000", drained_cycle_total()));
+      check_drained("late walk error drain");
+      check_stamps("late walk error timestamp", 0);
+    endtask
+
+    // 64 instructions from slot 0 make four updates a block, and the first buckets go round the slices
+    function void build_spread_region();
+      for (int j = 0; j < SPREAD_FALLS; j++)
+        add_record(REGION_SPREAD + j, KIND_FALL, 64, 0, bucket_of(j % SLICES, random_below(WORDS), random_below(BANKS)),
+                   0);
+      add_record(REGION_SPREAD + SPREAD_FALLS, KIND_JUMP, 64, 0, bucket_of(0, random_below(WORDS), random_below(BANKS)),
+                 REGION_SPREAD);
+      add_region(REGION_SPREAD, SPREAD_FALLS + 1);
+    endfunction
+
+    // conditional blocks, each ahead of a run of fall-through blocks, and a jump back after the last run. Every
+    // branch goes to the start of a run, so that each event walks a run. There is no indirect block, because
+    // the generator's target event names the block after the run that it follows.
+    function void build_cut_region();
+      int index;
+      int offset;
+      int next;
+      cut_runs.delete();
+      index = REGION_CUT;
+      for (int i = 0; i < CUT_DECISIONS; i++) begin
+        cut_runs.push_back(index + 1);
+        index += 1 + random_range(6, 12);
+      end
+      for (int i = 0; i < CUT_DECISIONS; i++) begin
+        offset = random_below(16);
+        add_record(cut_runs[i] - 1, KIND_COND, random_range(1, 64 - offset), offset, random_below(BUCKETS),
+                   cut_runs[random_below(CUT_DECISIONS)]);
+        next = i + 1 < CUT_DECISIONS ? cut_runs[i + 1] - 1 : index;
+        for (int j = cut_runs[i]; j < next; j++) begin
+          offset = random_below(16);
+          add_record(j, KIND_FALL, random_range(1, 64 - offset), offset, random_below(BUCKETS), 0);
+        end
+      end
+      add_record(index, KIND_JUMP, 16, 0, random_below(BUCKETS), cut_runs[0]);
+      add_region(REGION_CUT, index + 1 - REGION_CUT);
+    endfunction
+
+    function bit model_meets(logic [47:0] unattributed, logic [31:0] status, logic [31:0] updates [SLICES]);
+      if (unattributed != model.unattributed || (status & 32'h17) != (32'(model.status_flags()) & 32'h17)) return 0;
+      for (int s = 0; s < SLICES; s++)
+        if (updates[s] != model.slice_updates[s]) return 0;
+      return 1;
+    endfunction
+
+    task disable_engine();
+      reg_write(ADDR_CTRL, 32'h0);
+      ctrl_enable = 0;
+    endtask
+
+    // Where the walker stood when the clear reached it is timing. The model walks to the design's BLOCK_COUNT,
+    // then takes the events that walk no block (syncs, walk errors, dropped events) one at a time until its
+    // counters meet the design's. Any step that changes the buckets closes blocks and so raises UPDATES.
+    task follow_disable(string label);
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] status;
+      logic [31:0] updates [SLICES];
+      reg_read(ADDR_BLOCKS, cut_blocks);
+      reg_read(ADDR_UNATTR_LO, low);
+      reg_read(ADDR_UNATTR_HI, high);
+      reg_read(ADDR_STATUS, status);
+      for (int s = 0; s < SLICES; s++) reg_read(slice_address(s, SLICE_UPDATES), updates[s]);
+      model.walk_to(cut_blocks);
+      model_fault();
+      cut_steps = 0;
+      while (!model_meets({high[15:0], low}, status, updates) && model.take_unwalked()) cut_steps++;
+      model_fault();
+      cut_inside = model.walk_pending();
+      model.enable_fall();
+      note($sformatf("%s: the walker stopped after %0d blocks and %0d events that walk none%s", label, cut_blocks,
+                     cut_steps, cut_inside ? ", before the end of the walk" : ""));
+    endtask
+
+    // a sync and one taken atom walk the fall-through blocks, whose intervals close at the 32-block limit, and
+    // the clear comes while the spreader issues one of them
+    task spread_start(int start);
+      string label;
+      longint expected;
+      label = $sformatf("disable %0d in a walk of 64-instruction blocks", start);
+      reg_write(ADDR_BLOCKS, 0);
+      model.block_count = 0;
+      enable(1);
+      model.hold_walk();
+      add_packet(8'hC0, REGION_SPREAD, 2);
+      add_packet(8'h91, 0, 0);
+      push_packets();
+      wait_cycles(1 + random_range(60, 300));
+      disable_engine();
+      wait_cycles(SPREAD_QUIET);
+      follow_disable(label);
+      if (cut_blocks < INTERVAL_MAX || cut_blocks >= SPREAD_FALLS)
+        fail($sformatf("stimulus: %s: the clear came after %0d blocks", label, cut_blocks));
+      expected = longint'(cut_blocks / INTERVAL_MAX) * INTERVAL_MAX * 64;
+      check_counters(label);
+      start_drain();
+      wait_drain(60.0);
+      if (drained_instruction_total() != expected)
+        fail($sformatf("%s: %0d instructions drained after %0d blocks, expected %0d", label, drained_instruction_total(),
+                       cut_blocks, expected));
+      note($sformatf("%s: %0d instructions drained after %0d blocks", label, drained_instruction_total(), cut_blocks));
+      check_drained(label);
+    endtask
+
+    // A sync leaves the walker a run of fall-through blocks before the jump block at their end. There it takes a
+    // chain of syncs to that block, some marked and some after a walk error, one a cycle without walking a block,
+    // and the clear is aimed at the chain.
+    task chain_start(int start);
+      string label;
+      int run;
+      int marks;
+      int choice;
+      label = $sformatf("disable %0d in a chain of syncs", start);
+      clear_status();
+      reg_write(ADDR_BLOCKS, 0);
+      model.block_count = 0;
+      enable(1);
+      model.hold_walk();
+      run = random_range(60, 120);
+      add_packet(8'hC0, REGION_SPREAD + SPREAD_FALLS - run, 2);
+      push_packets();
+      marks = 0;
+      for (int n = 0; n < CHAIN_EVENTS; n++) begin
+        choice = random_below(10);
+        if (choice == 0) add_packet(8'hB0, REGION_SPREAD, 2);
+        else add_packet(8'hC0, REGION_SPREAD + SPREAD_FALLS, 2);
+        if (choice >= 5 && marks < CUT_MARKS) begin
+          add_packet(8'hA0, random_range(1, (1 << SHARE_W) - 1), 3);
+          marks++;
+        end
+        push_packets();
+      end
+      wait_cycles(run - CHAIN_AIM + random_range(0, CHAIN_EVENTS));
+      disable_engine();
+      wait_cycles(SPREAD_QUIET);
+      follow_disable(label);
+      if (cut_steps != 0) chain_hits++;
+      check_counters(label);
+      drain_and_check(label);
+    endtask
+
+    // Events at one a word, each walking a decision block and its run, leave the walker about CUT_BURST x 10
+    // blocks behind the decoder, with at most CUT_MARKS values queued.
+    function void cut_burst();
+      int marks;
+      bit marked;
+      longint walked;
+      walked = gen_walked;
+      marks = 0;
+      steady_begin();
+      for (int n = 0; n < CUT_BURST; n++) begin
+        steady_slot(n, 10);
+        if (chance(10)) begin
+          marked = marks < CUT_MARKS && chance(40);
+          gen_sync(gen_targets[random_below(gen_targets.size())], marked);
+          if (marked) marks++;
+        end
+        gen_step();
+        if (marks < CUT_MARKS && chance(50)) begin
+          gen_close();
+          marks++;
+        end
+      end
+      gen_close();
+      steady_end();
+      cut_lag = int'(gen_walked - walked) - CUT_BURST;
+    endfunction
+
+    task cut_start(int start);
+      string label;
+      label = $sformatf("disable %0d in random traffic", start);
+      reg_write(ADDR_BLOCKS, 0);
+      model.block_count = 0;
+      enable(1);
+      model.hold_walk();
+      gen_start(gen_targets[random_below(gen_targets.size())]);
+      gen_random_traffic(30, 10, 4);
+      pack_stream(10, 50);
+      while (trace_queue.size() != 0) @(negedge clk);
+      wait_cycles(60);
+      cut_burst();
+      while (trace_queue.size() != 0) @(negedge clk);
+      wait_cycles(random_range(10, cut_lag > 90 ? cut_lag - 80 : 10));
+      disable_engine();
+      wait_cycles(SPREAD_QUIET);
+      follow_disable(label);
+      if (cut_inside) cut_inside_count++;
+      check_counters(label);
+      drain_and_check(label);
+      check_stamps(label, 0);
+    endtask
+
+    task test_disable_spread();
+      boot();
+      build_spread_region();
+      build_cut_region();
+      load_map();
+      ready_percent = 100;
+      for (int n = 0; n < SPREAD_STARTS; n++) spread_start(n);
+
+      chain_hits = 0;
+      for (int n = 0; n < CHAIN_STARTS; n++) chain_start(n);
+      note($sformatf("%0d of %0d clears met the chain of syncs", chain_hits, CHAIN_STARTS));
+
+      gen_targets = cut_runs;
+      gen_taken_percent = 50;
+      cut_inside_count = 0;
+      for (int n = 0; n < CUT_STARTS; n++) cut_start(n);
+      if (cut_inside_count == 0) fail("stimulus: every clear in random traffic came after the end of the walk");
+    endtask
+
   endclass
 
   bench runs;
@@ -2854,6 +3248,8 @@ module tre_tb;
     pclk_phase_ns = 3.7;
     seed = 1;
     watchdog_cycles = 150000;
+    test_start = 0;
+    gen_walked = 0;
     test_name = "";
     begin
       int picoseconds;
@@ -2864,35 +3260,63 @@ module tre_tb;
       void'($value$plusargs("period_ns=%f", clk_period_ns));
     end
 
-    // the reset runs add a reset at every payload byte or every frame word
-    if (test_name == "reset_minimum" || test_name == "reset_alone") watchdog_cycles = 300000;
+    // a run is one test or several, separated by commas, each from its own power-on
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name.substr(i, i)};
+        end
+      end
+    end
     rng_state = 32'h9E3779B9 ^ 32'(seed * 32'h85EBCA6B);
     if (rng_state == 0) rng_state = 1;
     $display("run %s: seed %0d, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test_name, seed, clk_period_ns,
              pclk_period_ns, pclk_phase_ns);
 
     run_clocks();
+
+    // each test has its own watchdog, which looks at the deadline of the test under way every 1000 cycles
     fork
       begin
-        #(real'(watchdog_cycles) * clk_period_ns);
-        fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+        longint left;
+        forever begin
+          left = test_start + longint'(watchdog_cycles) - cycle;
+          if (left <= 0) break;
+          #(real'(left < 1000 ? left : 1000) * clk_period_ns);
+        end
+        fail($sformatf("watchdog: the test did not end within %0d cycles", watchdog_cycles));
         finish_run();
       end
     join_none
 
-    case (test_name)
-      "workload": runs.test_workload();
-      "same_bucket": runs.test_same_bucket();
-      "drain_backpressure": runs.test_drain_backpressure();
-      "reset_alone": runs.test_reset_alone();
-      "reset_minimum": runs.test_reset_minimum();
-      "reset_phase_core": runs.test_reset_phase_core();
-      "reset_phase_apb": runs.test_reset_phase_apb();
-      "overflow": runs.test_overflow();
-      "intervals": runs.test_intervals();
-      "credits": runs.test_credits();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    foreach (test_list[t]) begin
+      // the reset runs add a reset at every payload byte or every frame word
+      watchdog_cycles = test_list[t] == "reset_minimum" || test_list[t] == "reset_alone" ? 300000 : 150000;
+      test_start = cycle;
+      region_first.delete();
+      region_count.delete();
+      if (t != 0) $display("test %s from cycle %0d", test_list[t], cycle);
+      case (test_list[t])
+        "workload": runs.test_workload();
+        "same_bucket": runs.test_same_bucket();
+        "drain_backpressure": runs.test_drain_backpressure();
+        "reset_alone": runs.test_reset_alone();
+        "reset_minimum": runs.test_reset_minimum();
+        "reset_phase_core": runs.test_reset_phase_core();
+        "reset_phase_apb": runs.test_reset_phase_apb();
+        "overflow": runs.test_overflow();
+        "intervals": runs.test_intervals();
+        "credits": runs.test_credits();
+        "late_walk_error": runs.test_late_walk_error();
+        "disable_spread": runs.test_disable_spread();
+        default: fail($sformatf("unknown test '%s'", test_list[t]));
+      endcase
+    end
     wait_cycles(20);
     finish_run();
   end
