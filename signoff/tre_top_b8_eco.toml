@@ -7,6 +7,14 @@ synth = "build/b8/eco/tre_top/synth.v"
 odb = "build/b8/eco/tre_top/final.odb"
 gds = "build/b8/eco/tre_top/final.gds"
 
+# IR drop is analysed with 4.0 mW for each map SRAM. Liberty gives it its
+# clock pin (1.345 pJ an edge) and 0.129 mW of leakage, 2.82 mW, so each
+# instance gets 1.2 mW more. The record FIFO carries 5.5 mW from Liberty
+# alone, above its 2.0 mW, and each slice carries its own run's power.
+[power]
+macro_mw.fakeram7_2048x39 = 1.2
+macro_mw.fakeregfile_128x64 = 0.0
+
 # placement, clock tree, outline and pins against the routed derivative top
 [frozen]
 start = "build/b8/tre_top/repair.odb"
