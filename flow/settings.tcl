@@ -62,10 +62,6 @@ set tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
 set signal_layers {M1 M6}
 set global_route_layers {M2 M6}
 set threads 4
-
-# the tops' detailed routes run one at a time under a lock, so they take
-# the cores that the other stages share
-set route_threads 8
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # scan flop for each plain flop, same size and threshold

@@ -158,3 +158,7 @@ foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# detailed routes of the top (route, repair, ECO B) run one at a time under
+# a lock, so they take the cores that the other stages share
+set route_threads 8
