@@ -24,9 +24,9 @@ max = 365
 # near-full shares arrive in every bank
 [power]
 workload = "test=drains"
-# Liberty alone gives each bank SRAM 5.5 mW on this workload (two clock
-# pins of 1.345 pJ an edge), above the 2.0 mW that IR drop is analysed with
-macro_mw.fakeregfile_128x64 = 0.0
+# no macro power is added: Liberty alone gives each bank SRAM 5.5 mW on
+# this workload (two clock pins of 1.345 pJ an edge), above the 2.0 mW
+# that IR drop is analysed with
 
 [[mode]]
 name = "func"

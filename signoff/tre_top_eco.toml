@@ -13,7 +13,6 @@ gds = "build/eco/tre_top/final.gds"
 # alone, above its 2.0 mW, and each slice carries its own run's power.
 [power]
 macro_mw.fakeram7_2048x39 = 1.2
-macro_mw.fakeregfile_128x64 = 0.0
 
 # placement, clock tree, outline and pins against the routed base top
 [frozen]
