@@ -76,7 +76,7 @@
       "+test=reset_phase_apb +pclk_phase_ps=6100",
       "+test=overflow,late_walk_error +seed=3",
       "+test=intervals +seed=7 +pclk_ps=9995",
-      "+test=credits +seed=11",
+      "+test=credits,disable_stalled +seed=11",
       "+test=reset_minimum +seed=9 +pclk_phase_ps=2900",
       "+test=intervals,disable_spread +seed=12 +pclk_ps=10011 +pclk_phase_ps=8200"
     ]

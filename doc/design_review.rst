@@ -10,7 +10,8 @@ records their decisions (section "Error and reset decisions"). Rows DV-1 to
 DV-4 are the findings on the plan of the derivative at eight banks
 (Specification, section "Derivative at eight banks"), and rows DE-1 to DE-5
 those on the plan of its ECO revision (Specification, section "Derivative's
-ECO revision").
+ECO revision"). Rows FE-1 to FE-4 come from the review of the front-end
+repair.
 
 Bench runs are named by their ``+test`` argument, and the Verification
 chapter describes each run and its results. The model checks are those of the
@@ -401,3 +402,75 @@ changed.
      - Goals on ``cells_added + cells_moved`` in ``signoff/tre_slice_eco.toml``
        and ``signoff/tre_top_eco.toml``.
 
+Front-end repair
+----------------
+
+Two faults of the front end were found at the top's ports on the ECO
+revision at both bank counts: a walk error put the decoder into discard after
+the walk had already recovered at a later sync, and clearing ``CTRL.ENABLE``
+cleared the spreader in the middle of a closed interval's issue. The repair
+(Specification, sections "Trace decoder", "Block walker and map" and "Cycle
+spreader"; Interface, section "Block map") was reviewed by one reviewer who
+had the requirements, the documents, the RTL change and the bench, and worked
+cases cycle by cycle through the RTL and in simulation: a disable while
+stalled, ``CTRL.ENABLE`` set again while still stalled, a disable on the edge
+of an interval close by a marked block, a sync or the 32-block limit, a
+disable with the interval buffer wrapped and with intervals in the divider, a
+second disable, a core reset during each, scan shift, the four-state reset,
+ECO B's group hold against the new clock-gate enable, and a walk error
+followed by trace that fills the event queue. No fault of the RTL was found.
+The findings below hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - FE-1
+     - medium
+     - No bench run disables while the slices hold the walker, sets
+       ``CTRL.ENABLE`` again while the walker's clear is still pending, or
+       disables while a closing step waits behind a stall. Four mutants of
+       the repair (the clock-gate enable back to ``!stall || clear``, no
+       pending clear, no room mask while the clear is pending, the drop
+       applied before the step of the same edge) pass all twelve runs.
+     - A bench test that clears ``CTRL.ENABLE`` while drains and walks into
+       the drained slice leave it short of credits, sets it again while the
+       drain still holds the slice, and aims clears at closing steps.
+     - ``+test=disable_stalled``. It catches the first and the last mutant.
+       The other two pass every run, because no stimulus at the ports holds
+       the walker from the write of 0 to the write of 1 (Verification
+       chapter).
+   * - FE-2
+     - low
+     - The RTL change after the freeze had no run record, and the README
+       still gave the databases of runs 010 to 012 as current, which predate
+       it. ECO B names the new reset register, so it cannot be made on those
+       databases.
+     - Run 013 records the change, the rebuilt layouts and their sign-off,
+       and the README's status names what is rebuilt and what is not.
+     - Run 013.
+   * - FE-3
+     - low
+     - Interface, "Block map", no longer says when the spreader is empty
+       after a clear. In ``+test=disable_spread`` groups reached the
+       distributor 42 cycles after the clear, and while the slices hold the
+       walker this lasts as long as the stall.
+     - The bound is given: the last update of a closed interval leaves the
+       top at most 46 cycles after the clear reaches the walker, not counting
+       stalled cycles, and the host's drain after a clear is stated.
+     - The bench's settle check after every write of 0 to ``CTRL``
+       (Verification chapter).
+   * - FE-4
+     - none
+     - A walk error followed by 96 atoms at eight a cycle overfills the event
+       queue behind the dropping walker, so ``STATUS.EVENT_OVERFLOW`` is set
+       where the decoder's discard used to prevent it.
+     - None. A full event queue is handled as in any other stream
+       (Interface, "Where requests meet"), the unattributed cycles come out
+       exact (5,489 = 5,000 + 489 in the reviewer's case) and the walk
+       resumes at the next sync.
+     - ``+test=overflow``, ``+test=late_walk_error``.

@@ -259,8 +259,14 @@ before the clear are applied whole. An interval counts as closed when the
 walker closed it (at its marked block, a sync or the 32-block limit) before
 the clear reached the walker. The spreader is cleared only by a core reset, so
 it goes on issuing every closed interval as credits allow, and it is empty
-once they are issued. The unattributed-cycles register and ``BLOCK_COUNT``
-keep their values.
+once they are issued. The clear reaches the walker two cycles after the write
+of 0 to ``CTRL`` takes effect, and the last update of a closed interval leaves
+the top at most 46 cycles later, not counting cycles in which the walker is
+stalled. A drain that must include those intervals starts at least 48 such
+cycles after the write takes effect. At the rated clocks a ``DRAIN.START``
+written after the write of 0 has completed, and after ``DRAIN_BUSY`` has read
+0 if a drain was running, meets this, since only a drain holds a slice for
+long. The unattributed-cycles register and ``BLOCK_COUNT`` keep their values.
 
 .. list-table::
    :header-rows: 1

@@ -37,16 +37,45 @@ same cycle (Interface, "Where requests meet"). The check fails on a copy of
 the RTL whose flag never sets again after a clear, and on one whose flag sets
 only at the second drop after a clear.
 
+After every write of 0 to ``CTRL`` the bench checks that the updates of the
+closed intervals have left within the bound of the Interface chapter (section
+"Block map"). It counts from the rising ``pclk`` edge at which the write's
+access phase ends with ``apb_ready`` high, and from the next falling edge it
+reads each slice's ``UPDATES``. Each read must already give the count that the
+model reaches once it has followed the clear. At the bench's clocks the write
+has taken effect about 37 ``clk`` cycles before that edge, and slice 0's read
+is on the slice pins about 35 cycles after it, so the check catches a last
+update that leaves the top more than about 20 cycles after the bound. When a
+drain is under way at the clear, the walker can stall until the drain leaves
+the slice that it holds. The bench then counts from the last word of that
+slice's last drain frame and reads 32 + 46 cycles later, which gives the
+slice's queue time to empty. The check fails on a copy of the RTL whose
+spreader holds the closed intervals for 100 cycles after a clear, with eight
+misses in ``+test=disable_spread``
+(``slice 0 UPDATES 112 read from 0 cycles after the clear, expected 128``) and
+no other failing check.
+
+The bound is reached when the clear meets the last block of an interval of 32
+blocks in a walk of such intervals. That interval closes at the clear and
+waits 11 edges for the divider and the result queue, while the previous
+interval's last 10 blocks issue. Its 32 blocks then issue one a cycle, and the
+last group passes 4 registers to the slice pins, 11 + 31 + 4 = 46. No other
+case issues later, because the interval buffer never holds more than 32 + 10
+blocks. On the RTL, counted outside the bench, the largest value in the
+sign-off runs is 40 at both bank counts, and ``+test=disable_stalled`` run
+alone reaches 46 at six banks with seeds 6, 9 and 11 (45 at eight).
+
 ``clk`` has a period of 1.0 ns. ``pclk`` runs near 10 ns, with its period and
 phase set for each run (``+pclk_ps``, ``+pclk_phase_ps``), so the two clocks
 slide against each other. ``+seed`` sets the stimulus. ``+test`` names one
 test or several separated by commas, which run in turn, each from its own
-power-on. Sign-off allows at most twelve runs, so ``+test=late_walk_error``
-and ``+test=disable_spread`` follow other tests in the same run. A run ends
-with ``BENCH PASS`` or ``BENCH FAIL``, and it fails after 20 errors or when
-one of its tests passes 150,000 cycles (300,000 for ``+test=reset_alone`` and
-``+test=reset_minimum``). The sign-off simulation is two-state, so unknowns
-after reset are left to the four-state reset simulation below.
+power-on. Sign-off allows at most twelve runs, so ``+test=late_walk_error``,
+``+test=disable_spread`` and ``+test=disable_stalled`` follow other tests in
+the same run. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and it fails
+after 20 errors or when one of its tests passes 150,000 cycles (300,000 for
+``+test=reset_alone`` and ``+test=reset_minimum``). The sign-off simulation is
+two-state, so unknowns after reset are left to the four-state reset simulation
+below.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +192,53 @@ after reset are left to the four-state reset simulation below.
        with nonzero cycle counts a few hundred blocks behind the decoder.
        Every start is exact against the model.
      -
+   * - ``+test=disable_stalled`` (after ``+test=credits``, seed 11)
+     - ``CTRL.ENABLE`` cleared while the slices hold the walker. Three drains
+       pass every slice in turn. While a drain passes a slice, walks of
+       four-bucket blocks into its banks 0 to 3 leave it short of credits,
+       and the walker stalls in about one cycle in ``BANKS``. Each clear is
+       aimed into such a walk, either fall-through blocks whose intervals
+       close at the 32-block limit or one-block intervals closed by marked
+       atoms, where every step that the walker presents closes an interval.
+       ``CTRL.ENABLE`` is set again while the drain still holds the slice,
+       and the next walk, a sync and its events, is walked behind it. The
+       last clear has no traffic behind it. The counters after each drain
+       and the buckets of all four drains are exact against the model. There
+       are 22 clears at six banks and 31 at eight.
+     -
 
 Both runs fail on a copy of the RTL in which a walk error puts the decoder
 into the discard state and a clear of ``CTRL.ENABLE`` clears the spreader.
 There ``BLOCK_COUNT`` stays at 406, and the drained instructions fall short of
 the closed intervals (17,856 after 325 blocks, against 20,480).
+
+The two disable runs divide the disable rule between them.
+``+test=disable_spread`` clears with every slice keeping up. It covers the
+open interval dropped while it is walked, closed intervals issued whole after
+the clear, the clear in a chain of syncs and after a walk error, and the clear
+a few hundred blocks behind the decoder. ``+test=disable_stalled`` clears
+while the slices hold the walker. There the spreader waits with its closed
+intervals through every stall of the disable and issues them as credits
+return, the step that the walker presented before a stall is taken before the
+drop at the walker's next edge, and ``CTRL.ENABLE`` is set again with a sync
+and traffic while the drain still holds the slice. The ports do not show
+whether the walker is stalled in the cycle that the clear reaches it. Counted
+on the RTL outside the bench, it was in 3 of the 22 clears of the sign-off run
+at six banks (2 of them with a closing step pending) and in 4 of 31 at eight
+(3), and a run alone with seed 3 at six banks has none.
+``+test=disable_stalled`` fails on a copy of the RTL whose walker clock gate
+opens for a clear while stalled (``slice 0 UPDATES 620, expected 640``) and on
+one whose spreader applies the drop before the step of the same edge
+(``slice 1 UPDATES 884, expected 892``).
+
+No run sets ``CTRL.ENABLE`` again before the walker's clear has reached it,
+and no stimulus at the ports can. The walker would have to stall from the
+write of 0 to the write of 1, which take effect at least 70 cycles apart at
+the bench's clocks, and 13 apart with ``pclk`` as fast as ``clk``. A slice
+that a drain holds still frees queue entries in most cycles, and no run holds
+the walker for more than 2 cycles in a row. A copy of the RTL that does not
+keep a clear missed by the stopped clock, and one that does not mask the
+walker's room while the clear is pending, pass all twelve runs.
 
 ECO B's gain is shown by the contended-slice walk of ``+test=credits``. A
 chain of 65 blocks is walked while the drain passes slice 1: 20 one-bucket
@@ -238,14 +309,17 @@ atoms) when a marked atom finds the value queue full, and 32 or 33 when plain
 atoms fill the event queue behind a full value queue.
 
 The second is the walker's last step before a clear of ``CTRL.ENABLE`` in
-``+test=disable_spread``. Every trace word has been taken by then, and the
-model's walker waits until the design has settled. The bench reads
-``BLOCK_COUNT``, the unattributed cycles, ``STATUS`` and each slice's
-``UPDATES``. The model walks to that block count and then takes the events
-that walk no block (syncs, walk errors and events dropped by the walker) one
-at a time until its counters equal the design's. Any such step that changes
-a bucket closes at least one block and so raises some slice's ``UPDATES``, so
-the buckets that follow are exact.
+``+test=disable_spread`` and ``+test=disable_stalled``. Every trace word has
+been taken by then, and the model's walker waits until the design has settled.
+The bench reads ``BLOCK_COUNT``, the unattributed cycles, ``STATUS`` and each
+slice's ``UPDATES``. The model walks to that block count and then takes the
+events that walk no block (syncs, walk errors and events dropped by the
+walker) one at a time until its counters equal the design's. Any such step
+that changes a bucket closes at least one block and so raises some slice's
+``UPDATES``, so the buckets that follow are exact. In
+``+test=disable_stalled`` every event of a walk after its sync walks a block,
+so between clears the model walks to the design's ``BLOCK_COUNT`` alone, read
+once ``CTRL.ENABLE`` is set again.
 
 Slice bench
 -----------
@@ -874,6 +948,8 @@ Not covered yet
   distances themselves are confirmed only at the slice's pins, where the
   slice bench places them cycle by cycle.
 * The time from a core reset to core-ready, to the cycle.
+* ``CTRL.ENABLE`` set again before the walker's clear has reached it, which
+  no stimulus at the ports can bring about (section "Testbench").
 
 The unit benches in ``tb/unit`` are not part of the sign-off runs, and this
 plan does not rely on them.

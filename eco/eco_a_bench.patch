@@ -355,7 +355,7 @@
      join_none
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -1296,7 +1296,8 @@
+@@ -1310,7 +1310,8 @@
          fail($sformatf("%s: unattributed cycles %0d, expected %0d", label, unattributed, model.unattributed));
        reg_expect(ADDR_STATUS, 32'(model.status_flags()), 32'h17, {label, ": STATUS"});
        for (int s = 0; s < SLICES; s++) begin
@@ -365,7 +365,7 @@
          reg_read(slice_address(s, SLICE_UPDATES), updates[s]);
          if (updates[s] !== model.slice_updates[s])
            fail($sformatf("%s: slice %0d UPDATES %0d, expected %0d", label, s, updates[s], model.slice_updates[s]));
-@@ -1420,6 +1421,7 @@
+@@ -1434,6 +1435,7 @@
        reg_expect(ADDR_MAP_ADDR, 32'h123, 32'hFFF, "MAP_ADDR width");
        for (int s = 0; s < SLICES; s++) begin
          reg_write(slice_address(s, SLICE_STATUS), 32'hFFFF);

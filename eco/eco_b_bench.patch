@@ -1,6 +1,6 @@
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -1635,6 +1635,9 @@
+@@ -1651,6 +1651,9 @@
        figure("steady_end_ns", end_ns);
        figure("blocks_per_cycle", rate);
        note($sformatf("workload: %0d blocks in %0.0f cycles", end_count - start_count, window));
@@ -10,7 +10,7 @@
  
        steady_begin();
        steady_slot(0, 0);
-@@ -2707,6 +2710,15 @@
+@@ -2725,6 +2728,15 @@
        traffic_busy = 0;
      endtask
  
@@ -26,7 +26,7 @@
      // The walk rate while a drain holds the banks of the held slice and bursts fill its queue. Events come
      // slower than the chain needs them at one block a cycle, so the walker is never short of events, and too
      // few to fill the event queue at a quarter of that rate. Intervals end at their 32-block limit.
-@@ -2746,6 +2758,8 @@
+@@ -2764,6 +2776,8 @@
        figure("held_blocks_per_cycle", rate);
        note($sformatf("held slice %0d: %0d blocks in %0.0f cycles", HELD_SLICE, end_count - start_count,
                       (end_ns - start_ns) / clk_period_ns));
@@ -35,7 +35,7 @@
        stop_traffic();
        wait_drain(60.0);
  
-@@ -2802,6 +2816,11 @@
+@@ -2820,6 +2834,11 @@
        figure("contention_blocks_per_cycle", rate);
        note($sformatf("contended slice %0d: %0d blocks in %0.0f cycles", CONTENTION_SLICE, end_count - start_count,
                       (end_ns - start_ns) / clk_period_ns));

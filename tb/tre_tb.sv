@@ -70,6 +70,17 @@ module tre_tb;
   localparam int CHAIN_STARTS = 3;
   localparam int CHAIN_EVENTS = 24;
   localparam int CHAIN_AIM = 30;
+  localparam int REGION_STALL = 'hA60;
+  localparam int STALL_COPY = 'h20;
+  localparam int STALL_FALLS = 16;
+  localparam int STALL_LAPS = 12;
+  localparam int STALL_DRAINS = 3;
+  localparam int CLOSE_BLOCKS = 8;
+  localparam int CLOSE_FAST = 80;
+  localparam int CLOSE_SLOW = 100;
+
+  // a closed interval's last update leaves the top within this many unstalled cycles of the clear
+  localparam int SETTLE_CYCLES = INTERVAL_MAX + (SHARE_W + 1) / 2 + 4;
 
   // hot buckets of the same-bucket run
   localparam int HOT_BUCKET = 1 * SLICE_BUCKETS + 5 * BANKS + 3;
@@ -555,6 +566,9 @@ module tre_tb;
     int cut_inside_count;
     int cut_lag;
     int chain_hits;
+    longint clear_cycle;
+    longint settle_first;
+    logic [31:0] settle_updates [SLICES];
 
     // packets
 
@@ -2597,8 +2611,10 @@ module tre_tb;
       expect_flags("cycle counts without a branch", 5'b00000);
 
       // a rise of ENABLE aligns the decoder and restarts the cycle sum
-      reg_write(ADDR_CTRL, 32'h0);
+      disable_engine();
+      sample_settled(clear_cycle);
       model.enable_fall();
+      check_settled("ENABLE cleared after the traffic");
       reg_expect(ADDR_CTRL, 32'h2, 32'h3, "STREAM_EN stays set when ENABLE falls");
       reg_write(ADDR_MAP_ADDR, REGION_CHAIN + 5);
       reg_expect(ADDR_MAP_LO, model.map_record[REGION_CHAIN + 5][31:0], 32'hFFFFFFFF, "map read with ENABLE low");
@@ -3009,10 +3025,29 @@ module tre_tb;
       return 1;
     endfunction
 
+    // the bench counts from the pclk edge that ends the write
     task disable_engine();
       reg_write(ADDR_CTRL, 32'h0);
       ctrl_enable = 0;
+      clear_cycle = cycle;
     endtask
+
+    task sample_settled(longint from);
+      while (cycle < from) @(negedge clk);
+      settle_first = cycle;
+      for (int s = 0; s < SLICES; s++) reg_read(slice_address(s, SLICE_UPDATES), settle_updates[s]);
+    endtask
+
+    // once the model has followed the clear, the early reads must already hold every update of the closed
+    // intervals
+    function void check_settled(string label);
+      for (int s = 0; s < SLICES; s++)
+        if (settle_updates[s] !== model.slice_updates[s])
+          fail($sformatf("%s: slice %0d UPDATES %0d read from %0d cycles after the clear, expected %0d", label, s,
+                         settle_updates[s], settle_first - clear_cycle, model.slice_updates[s]));
+      note($sformatf("%s: UPDATES settled when read from %0d cycles after the clear", label,
+                     settle_first - clear_cycle));
+    endfunction
 
     // Where the walker stood when the clear reached it is timing. The model walks to the design's BLOCK_COUNT,
     // then takes the events that walk no block (syncs, walk errors, dropped events) one at a time until its
@@ -3053,8 +3088,10 @@ module tre_tb;
       push_packets();
       wait_cycles(1 + random_range(60, 300));
       disable_engine();
+      sample_settled(clear_cycle);
       wait_cycles(SPREAD_QUIET);
       follow_disable(label);
+      check_settled(label);
       if (cut_blocks < INTERVAL_MAX || cut_blocks >= SPREAD_FALLS)
         fail($sformatf("stimulus: %s: the clear came after %0d blocks", label, cut_blocks));
       expected = longint'(cut_blocks / INTERVAL_MAX) * INTERVAL_MAX * 64;
@@ -3098,8 +3135,10 @@ module tre_tb;
       end
       wait_cycles(run - CHAIN_AIM + random_range(0, CHAIN_EVENTS));
       disable_engine();
+      sample_settled(clear_cycle);
       wait_cycles(SPREAD_QUIET);
       follow_disable(label);
+      check_settled(label);
       if (cut_steps != 0) chain_hits++;
       check_counters(label);
       drain_and_check(label);
@@ -3148,8 +3187,10 @@ module tre_tb;
       while (trace_queue.size() != 0) @(negedge clk);
       wait_cycles(random_range(10, cut_lag > 90 ? cut_lag - 80 : 10));
       disable_engine();
+      sample_settled(clear_cycle);
       wait_cycles(SPREAD_QUIET);
       follow_disable(label);
+      check_settled(label);
       if (cut_inside) cut_inside_count++;
       check_counters(label);
       drain_and_check(label);
@@ -3173,6 +3214,122 @@ module tre_tb;
       cut_inside_count = 0;
       for (int n = 0; n < CUT_STARTS; n++) cut_start(n);
       if (cut_inside_count == 0) fail("stimulus: every clear in random traffic came after the end of the walk");
+    endtask
+
+    function int stall_region(int slice);
+      return REGION_STALL + slice * STALL_COPY;
+    endfunction
+
+    // fall-through blocks of four buckets from bank 0, closed by a jump back, then a ring of jump blocks of the
+    // same size, where each atom walks one block
+    function void build_stall_region(int slice);
+      int first;
+      first = stall_region(slice);
+      for (int j = 0; j <= STALL_FALLS; j++)
+        add_record(first + j, j == STALL_FALLS ? KIND_JUMP : KIND_FALL, 64, 0, bucket_of(slice, random_below(WORDS), 0),
+                   first);
+      for (int j = 0; j < CLOSE_BLOCKS; j++)
+        add_record(first + STALL_FALLS + 1 + j, KIND_JUMP, 64, 0, bucket_of(slice, random_below(WORDS), 0),
+                   first + STALL_FALLS + 1 + (j + 1) % CLOSE_BLOCKS);
+      add_region(first, STALL_FALLS + 1 + CLOSE_BLOCKS);
+    endfunction
+
+    // Laps of the fall-through run, or marked atoms that each close a one-block interval. The atoms come one a
+    // word until the slice is short of credits, then BANKS in every BANKS + 1 words, a little faster than the
+    // held slice lets the walker go, so that the walker neither waits for events nor fills the value queue.
+    function void stalled_walk(int slice, bit closing);
+      add_packet(8'hC0, stall_region(slice) + (closing ? STALL_FALLS + 1 : 0), 2);
+      if (!closing)
+        for (int n = 0; n < STALL_LAPS; n++) add_packet(8'h91, 0, 0);
+      push_packets();
+      if (!closing) return;
+      for (int n = 0; n < CLOSE_FAST + CLOSE_SLOW; n++) begin
+        add_packet(8'h91, 0, 0);
+        add_packet(8'hA0, random_range(1, (1 << SHARE_W) - 1), 3);
+        push_packets();
+        if (n >= CLOSE_FAST && (n - CLOSE_FAST) % BANKS == BANKS - 1) push_idle(1);
+      end
+    endfunction
+
+    task aim_stalled_clear(string label, int slice, bit closing);
+      model.hold_walk();
+      stalled_walk(slice, closing);
+      wait_cycles(closing ? random_range(CLOSE_FAST, CLOSE_FAST + 40) : random_range(90, 200));
+      if (drain_next < slice * SLICE_BUCKETS || drain_next > (slice + 1) * SLICE_BUCKETS - 8 * FRAME_BUCKETS)
+        fail($sformatf("stimulus: %s: the drain is not inside slice %0d (next bucket %0d)", label, slice, drain_next));
+      disable_engine();
+    endtask
+
+    // Past its sync every event of these walks walks a block, so BLOCK_COUNT alone tells the model where the
+    // clear stopped the walker. ENABLE is set again while the drain still holds the slice, and the next walk is
+    // the traffic behind it.
+    task stalled_clear(string label, int slice, bit closing);
+      logic [31:0] blocks;
+      aim_stalled_clear(label, slice, closing);
+      while (trace_queue.size() != 0) @(negedge clk);
+      reg_write(ADDR_CTRL, 32'h1);
+      ctrl_enable = 1;
+      reg_read(ADDR_BLOCKS, blocks);
+      model.walk_to(blocks);
+      model_fault();
+      model.enable_fall();
+      model.enable_rise();
+      note($sformatf("%s: BLOCK_COUNT %0d at the clear", label, blocks));
+    endtask
+
+    // no traffic behind the last clear, and the slice can hold the walker until the drain leaves it
+    task last_stalled_clear(string label, int slice);
+      aim_stalled_clear(label, slice, 1);
+      while (drain_next >= 0 && drain_next < (slice + 1) * SLICE_BUCKETS) @(negedge clk);
+      sample_settled(cycle + QUEUE_DEPTH + SETTLE_CYCLES);
+      wait_drain(60.0);
+      follow_disable(label);
+      check_settled(label);
+      check_counters("stalled clears");
+      drain_and_check("stalled clears, drains against the reference");
+      if (model.event_overflow) fail("stimulus: the stalled walks overflowed the event queue");
+    endtask
+
+    // A drain takes one cycle in BANKS from each bank of the slice that it passes, while the walks give banks 0
+    // to 3 of that slice an update a cycle each. The slice runs out of credits and holds the walker in about
+    // one cycle in BANKS, and every clear comes while it does so.
+    task test_disable_stalled();
+      string label;
+      string walk;
+      bit closing;
+      int clears;
+      boot();
+      for (int s = 0; s < SLICES; s++) build_stall_region(s);
+      load_map();
+      ready_percent = 100;
+      reg_write(ADDR_BLOCKS, 0);
+      model.block_count = 0;
+      enable(1);
+      clears = 0;
+      for (int drain = 0; drain < STALL_DRAINS; drain++) begin
+        start_drain();
+        for (int slice = 0; slice < SLICES; slice++) begin
+          while (drain_next >= 0 && drain_next < slice * SLICE_BUCKETS - 2 * FRAME_BUCKETS) @(negedge clk);
+          if (drain == STALL_DRAINS - 1 && slice == SLICES - 1) begin
+            last_stalled_clear($sformatf("stalled clear %0d in a walk of one-block intervals", clears), slice);
+            break;
+          end
+
+          // a fall-through walk first in every other pass of a slice, then one-block intervals while room is left
+          closing = (drain + slice) % 2 == 1;
+          do begin
+            walk = closing ? "walk of one-block intervals" : "fall-through walk";
+            label = $sformatf("stalled clear %0d in a %s", clears, walk);
+            stalled_clear(label, slice, closing);
+            closing = 1;
+            clears++;
+          end while (drain_next >= 0 && drain_next < (slice + 1) * SLICE_BUCKETS - 16 * FRAME_BUCKETS);
+        end
+        if (drain < STALL_DRAINS - 1) begin
+          wait_drain(60.0);
+          check_counters($sformatf("stalled clears to drain %0d", drain));
+        end
+      end
     endtask
 
   endclass
@@ -3314,6 +3471,7 @@ module tre_tb;
         "credits": runs.test_credits();
         "late_walk_error": runs.test_late_walk_error();
         "disable_spread": runs.test_disable_spread();
+        "disable_stalled": runs.test_disable_stalled();
         default: fail($sformatf("unknown test '%s'", test_list[t]));
       endcase
     end
