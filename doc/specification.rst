@@ -960,7 +960,8 @@ Freeze
 The RTL of both levels is frozen as it stood at commit 66f796d, its last
 change before the first routed runs of the slice and the top. From then on an
 RTL change needs a reason from a report, a review finding or a failing test,
-and its run record gives that reason. The outlines are frozen with it: the
+and its run record gives that reason. The top's front end has one such
+change, at c487c34 (run 013). The outlines are frozen with it: the
 slice is 80 x 137.7 um, and the top an L in a 362.88 x 336.96 um bounding box
 whose 181.44 x 168.48 um notch starts at (181.44, 168.48).
 

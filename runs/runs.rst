@@ -280,3 +280,43 @@ hold figures are before any hold repair.
      - none
      - 0 router markers, 0 shapes closer than the clock rule
      - 380 of 460 added and moved
+   * - Base slice rebuilt at the repaired RTL (013)
+     - 17bc74a
+     - ``tre_slice``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +50.7
+     - 0
+     - +9.5
+     - none
+     - 0
+     - 3,472 um2 of cells, 24,343 cells
+   * - Derivative slice rebuilt (013)
+     - 17bc74a
+     - ``tre_slice`` at 8 banks
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +74.3
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 4,294 um2 of cells, 30,725 cells
+   * - Derivative top at the repaired RTL (013)
+     - 17bc74a
+     - ``tre_top`` at 8 banks
+     - global route
+     - +16.8
+     - 0
+     - +14.8
+     - 0
+     - not run
+     - not counted
+   * - Base top at the repaired RTL (013)
+     - 17bc74a
+     - ``tre_top``
+     - global route, detailed route running at the landing
+     - +10.5
+     - 0
+     - +13.6
+     - 0
+     - not run
+     - not counted

@@ -9,12 +9,13 @@ pipelines, which the host drains over a 64-bit record stream. It is built in
 ASAP7 at 1.0 GHz in two levels: `tre_slice`, hardened once and placed four
 times, and `tre_top` on an L-shaped outline.
 
-![routed top](runs/pictures/010_tre_top_base.png)
+![routed slice](runs/pictures/013_tre_slice.png)
 
-The routed base top (run 010), signal metal M2 to M7: S0 and S1 in the
-northwest quarter, S2 and S3 in the southeast, the two map SRAMs and the
-top's logic in the elbow, and the notch left empty for another block. The
-released slice, both ECO slices with the ECO's new cells marked, and the
+The base slice of run 013, rebuilt from synthesis at this RTL, signal metal
+M2 to M6: the six bank SRAMs in two columns along the east and west edges,
+each bank's pipeline beside its SRAM's pins, and the input registers, queue
+and crossbar along the south pin edge. The routed base top of release 1.1
+(run 010), the ECO slices with the ECO's new cells marked, and the
 derivative's slice and top are in runs/pictures, named by their run.
 
 ## Targets and results
@@ -28,89 +29,92 @@ revision takes ECO A and ECO B on the derivative's databases. Timing is at SS
 (setup) and FF (hold) with 5% OCV and the specification's uncertainty, on
 extracted parasitics of the routed databases. Every figure that crosses an
 SRAM rests on its typical-only view with a 10% derate and is an estimate.
-The base's figures are those of run 008, rebuilt unchanged in run 010, and
-the derivative's are from run 011. The ECO slices' figures are from run 012,
-made on those databases with the ECO scripts of this commit but for the
-change after it at the port pins, which ECO A does not meet. The ECO tops
-of run 012 were not finished, so the base ECO top's figures are still those
-of run 010, and the derivative's ECO top is not yet made. None of these
-databases has the SRAM tap rule of the clock-tree step (Status).
+
+This commit's top RTL carries the front end's repair (run 013), which
+changes the top of every product, so every level is being laid out again.
+The table gives the figures of run 013 where a level has been rebuilt at
+this RTL. Where it has not, it says so and gives the last figure, from a
+database made before the repair (runs 008 to 012), which is not the current
+design.
 
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +62.3 ps, TNS 0 | setup +5.3 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +80.8 ps, TNS 0 | setup +30.6 ps, TNS 0 (the same carry path) | 008, 011, 012 |
-| Core clock, top | 1.0 GHz at SS | setup +22.0 ps, TNS 0 | +22.6 ps, TNS 0 (run 010; ECO B not yet made again) | setup +33.1 ps, TNS 0 | ECO B not yet made | 008, 011, 012 |
-| Hold at FF | no violation | slice +10.7 ps, top +8.3 ps | slice +10.4 ps, top +8.3 ps (run 010) | slice +5.1 ps, top +9.3 ps | slice +1.8 ps, top not yet made | 008, 011, 012 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +22.0 ps (func, SS), worst hold +8.3 ps (FF); inside a slice +62.3 ps, across the levels +154.4 ps | worst setup +4.5 ps (inside a slice), worst hold +8.3 ps (FF), on run 010's databases | worst setup +34.1 ps (func, SS), worst hold +5.1 ps (FF, inside a slice) | not run (no ECO top) | `make own-checks`, `make own-eco-checks`, `make b8-own-checks`, `make b8-own-eco-checks` |
-| Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | bench `+test=workload` |
-| ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits`, 009, 012 |
-| Results against the reference model | exact | 12 top runs and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 714 (none moved, 6 swept; run 010) | no ECO | slice 380 of 460 (364 new, 16 renamed spare flops, none moved); top not yet made | 012 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice 0 and 0, top 0 markers (run 010) |  | slice 0 and 0, top not yet made | 012 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | proved at both levels (`equiv`); frozen placement, clock tree, outline and pins pass |  | slice proved (`equiv`, `rtl`, `frozen` pass in the `--record` run); top not yet made | 012 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,045 cells (4 x 24,335 + 47,705), taps and fill left out | slice 24,597 (run 012), top 47,802 (run 010) | 170,291 (4 x 30,732 + 47,363) | not yet counted (no ECO top) | 008, 011, 012 |
+| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | ECO A not yet finished on the rebuilt slice (run 012: +5.3 ps) | setup +74.3 ps, TNS 0 | not yet made again (run 012: +30.6 ps) | 013 |
+| Core clock, top | 1.0 GHz at SS | globally routed at +10.5 ps, detailed route not finished (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
+| Hold at FF | no violation | slice +9.5 ps, top not yet routed (run 008: +8.3 ps) | not yet finished (run 012: +10.4 ps) | slice +6.3 ps, top not yet routed | not yet made | 013 |
+| Flat timing, both levels | no violation in any mode or corner | not yet run at this RTL (run 008: worst setup +22.0 ps, hold +8.3 ps) | not yet run | not yet run (run 011: +34.1 ps, +5.1 ps) | not yet run | `make own-checks` and its ECO and `b8-` forms |
+| Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
+| ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
+| Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
+| ECO size | at most 1.5% of cells added or moved |  | slice 262 added, none moved, 12 spare flops renamed (ECO A on the rebuilt slice, its route not yet finished); top not yet made again (run 010: 103 of 714) | no ECO | not yet made again (run 012: slice 380 of 460) | 013 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice not yet finished; top not yet made again |  | not yet made again | 013 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice not yet signed off; top not yet made again |  | not yet made again | 013 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | slice 24,343 cells, top not yet routed, taps and fill left out | not yet counted | slice 30,725, top not yet routed (run 011: 170,291 in all) | not yet counted | 013 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
-| SLVT share | at most 35% | slice 11.3%, top 6.0%, whole 9.5% | slice 11.8%, top 6.1%, whole 9.9% (run 010) | slice 14.7%, top 6.0%, whole 12.3% | not yet counted (no ECO top) | own checks |
-| Static IR drop | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) | slice 0.39%, top 1.43%, both together 1.77% (VDD), 1.68% (VSS) (run 010) | slice 0.37%, top 1.43%, both together 1.80% (VDD), 1.71% (VSS) | not yet summed (no ECO top) | own checks |
-| Power, TT |  | slice 40.8 mW, top 193.8 mW with the slices | slice 40.8 mW, top 194.0 mW (run 010) | slice 52.3 mW, top 240.0 mW | slice 52.4 mW, top not yet made | 008, 011, 012 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | slice 100% and 100%; top not yet run | `make ci`, 012 |
-| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 26 of 30 and 19 of 20 | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | slice 29 of 30 and 19 of 20; top not yet run | `make ci`, 012 |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` | slice SIGNOFF PASS with `--release` (run 012); top SIGNOFF PASS with `--release` on run 010's ECO top, not yet signed off again | SIGNOFF PASS at both levels with `--release` | slice SIGNOFF PASS with `--release`; top not yet made | 010, 011, 012 |
+| SLVT share | at most 35% | not yet counted at this RTL (run 008: whole 9.5%) | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | own checks |
+| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top not yet routed (run 008, before the macro power: 1.43%) | not yet analysed | slice 0.37%, top not yet routed | not yet analysed | 013 |
+| Power, TT |  | slice 40.8 mW, top not yet routed | not yet measured | slice 52.3 mW | not yet measured | 013 |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | not run | top 100% and 99.8%, slice 100% and 100% | not run | `make ci`, 013 |
+| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | not run | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | not run | `make ci`, 013 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet routed | slice not yet finished; top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | not yet made again | 013 |
 
 ## Status
 
-Release 1.1 is the released state: the base and its ECO revision (release
-1.0.1) and the derivative are signed off on their six configurations. Release
-1.2, which adds the derivative's ECO revision, is not yet released. What
-stands for it:
+Release 1.1 (274502c) is the last released state: the base and its ECO revision
+(release 1.0.1) and the derivative, signed off on their six configurations at
+the RTL before the front end's repair. Release 1.2 is the commit whose README
+says that one `make signoff` (the base and its ECO revision) and one
+`make signoff-b8` (the derivative and its ECO revision) from a clean
+checkout with an empty build folder gave SIGNOFF PASS on all eight
+configurations, with signoff/pending empty and every own check passing. That
+has not been made yet.
 
-* The derivative's ECO revision (run 012): ECO A and ECO B on the
-  derivative's release 1.1 databases, with `--record` and then `--release`
-  on both configurations. The slice gives SIGNOFF PASS with `--record` (29
-  checks) and `--release` (30). ECO B on the derivative has not been made
-  yet (run 012 stopped it for memory beside the base's), so its top is not
-  signed off.
-* The base's ECO revision made again with the same scripts (run 012): ECO A's
-  route keeps the tree's spacing rule, no ECO-routed shape lies closer to a
-  clock wire than it (the released ECO slice had one), and the own
-  clock-spacing check now fails on such a shape. The ECO slice gives SIGNOFF
-  PASS with `--record` (29 checks) and `--release` (30). ECO B, made again
-  with the obstructions, left 4 markers at the top's port pins beside
-  `pclk`, so the script now makes no obstruction within 2 um of a clock
-  net's own port pin; the ECO top has not been made again with it.
-* The derivative slice's hold loss at FF (+13.7 ps at global route, +5.1 ps
-  after the route) is traced to coupling between two SRAM clock taps that
-  ran on adjacent M5 tracks. The clock-tree step now gives every SRAM tap
-  wire the tree's spacing rule (run 012). That change re-routes every slice,
-  so the databases of run 012 predate it, and the release passes below will
-  rebuild both products with it.
-* Not run yet: one `make signoff` (the base and its ECO revision) and one
-  `make signoff-b8` (the derivative and its ECO revision) from a clean
-  checkout with an empty build folder. Release 1.2 is the commit whose README
-  says that both passes gave SIGNOFF PASS on all eight configurations with
-  signoff/pending empty and every own check passing. Each pass takes about
-  five hours at `-j3`, so they run in separate sessions. Only one make may
-  work in a build folder at a time, since two makes that reach the same
-  stage would both build it; each pass holds a lock on its folder
-  (build/.signoff.lock, build/b8/.signoff.lock) and stops at once if another
-  holds it.
+What this commit holds, from run 013:
+
+* The front end's repair. A walk error no longer puts the decoder into
+  discard, so the walk recovers at the first sync after the failing event
+  however far the walker lags the decoder. Clearing `CTRL.ENABLE` drops
+  only the open interval, and the intervals closed before the clear are
+  applied whole. Three new bench tests (`late_walk_error`, `disable_spread`,
+  `disable_stalled`) fail on the RTL before the repair and pass on this one,
+  and the check of `STATUS.TIMESTAMP_DROP` is exact again. The repair was
+  reviewed (doc/design_review.rst, rows FE-1 to FE-4).
+* The macro power that IR drop is analysed with: 1.2 mW is added to each map
+  SRAM, which Liberty gives 2.82 mW, so each carries the specification's
+  4.0 mW. The bank and FIFO SRAMs carry 5.5 mW from Liberty alone.
+* Every level rebuilt from synthesis on an empty build folder
+  (`make signoff`, `make signoff-b8`), with the clock-tree step's SRAM tap
+  rule. Both slices give SIGNOFF PASS (29 checks). The base top and the base's ECO slice were still being made when this commit landed (run 013).
 
 Open and known weak points:
 
-* The base's ECO slice has +5.3 ps of setup at SS on bank 1's carry register,
-  captured on the ungated leaf ahead of the bank's gated leaf.
-* The derivative's ECO slice of run 012 has +1.8 ps of hold at FF on bank 2's
-  SRAM write pins, whose clock tap carried no spacing rule then and took
-  coupling from ECO A's new wires. The tap rule above removes the cause.
-* The derivative slice's worst hold after the tap rule is a port input
-  register (+5.9 ps in a scratch rebuild), whose long input wires extract 30
-  to 43% below the global route's estimate.
+* The tops of all four products are to be made again at this RTL: the
+  derivative's top is globally routed and waits for its detailed route, and
+  ECO B is to be made on both repaired tops. ECO B's script takes the new
+  reset register, so it cannot be made on the databases of runs 010 to 012.
+  The `[frozen]` exceptions and ECO size limits of both ECO tops name the
+  swept gates and cell counts of those older tops, and are renewed with the
+  first ECO B on the rebuilt tops.
+* Two mechanisms of the disable rule, the clear kept for a walker that was
+  stalled through it and the walker's room masked until that clear reaches
+  it, cannot be reached from the ports, and mutants of them pass every bench
+  run (doc/verification.rst).
+* The base's ECO slice of run 012 had +5.3 ps of setup at SS on bank 1's
+  carry register, captured on the ungated leaf ahead of the bank's gated
+  leaf.
+* The derivative slice's worst hold is a port input register (+6.3 ps at
+  sign-off), whose long input wires extract below the global route's
+  estimate.
 * ECO B's gain in the bench is small (about two cycles for each pass of the
   test chain), and the ECO bench's one-block-a-cycle check on that case has
   a thin margin (doc/verification.rst). The held-slice walk checks a bound
   and does not tell the two stall rules apart at either bank count.
+* Each pass takes about five hours, and the tops' detailed routes, repairs
+  and ECO B routes run one at a time under a lock (about 20 GB each), so the
+  two passes do not both end in one session. Only one make may work in a
+  build folder at a time, and only one `b8-` goal may be given to one make.
 
 ## Use
 
