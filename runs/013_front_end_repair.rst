@@ -162,8 +162,8 @@ Results
      - 0.37%
      - SIGNOFF PASS, 29 checks
    * - base top
-     - global route (+10.5 ps), detailed route running
-     -
+     - detailed route, repair running
+     - +10.5 at global route
      -
      -
      -
@@ -199,3 +199,12 @@ with the tap rule. The base slice's bank SRAMs read 33.1 mW of the slice's
 The derivative's pass stopped its top at the route lock by design, and its
 ECO A for memory, so it ended with its ECO steps and its top's sign-off
 failed (10,898 s at ``-j2``). Neither pass is a release pass.
+
+The base top's detailed route at eight threads took 5,077 s beside the other
+runs and ended with no marker and no antenna violation (12,699, 1,422, 833,
+16, 1 and 1 markers after its first six iterations). On the extracted
+parasitics the repair found 75 setup endpoints (worst -15.1 ps against its
+10 ps margin, at ``u_rec_out.spare_data[42]_reg/D``) and 42 hold endpoints
+(worst -1.9 ps), and mended them with 70 threshold swaps and 100 hold
+buffers: 174 cells new or changed, 327 nets to route again. Its route had
+not ended at this commit.

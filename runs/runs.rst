@@ -313,8 +313,8 @@ hold figures are before any hold repair.
    * - Base top at the repaired RTL (013)
      - 17bc74a
      - ``tre_top``
-     - global route, detailed route running at the landing
-     - +10.5
+     - detailed route, no marker (5,077 s); repair running at the landing
+     - +10.5 at global route
      - 0
      - +13.6
      - 0
