@@ -178,7 +178,7 @@ Results
      -
      - not run
    * - base ECO slice
-     - ECO A's route, third attempt running
+     - ECO A, 396 router markers left
      -
      -
      - 262 added, 0 moved
@@ -208,3 +208,39 @@ parasitics the repair found 75 setup endpoints (worst -15.1 ps against its
 (worst -1.9 ps), and mended them with 70 threshold swaps and 100 hold
 buffers: 174 cells new or changed, 327 nets to route again. Its route had
 not ended at this commit.
+
+ECO A on the rebuilt base slice
+-------------------------------
+
+ECO A added 262 cells on the rebuilt slice (48 spares used, 12 spare flops
+renamed, none moved, 575 nets routed), as on run 010's slice, but its route
+did not converge. The first attempt stopped on a pin without access
+(``net659``), the second left 396 markers, and the third ended where it
+started, 396 markers from its fifth iteration to its 64th (9,557 s in all)::
+
+    eco: attempt 1 left a pin without access, 1 nets routed again: net659
+    eco: attempt 2 left 396, 163 nets routed again: net528 _02829_ ...
+    eco: 396 routing markers left after 3 attempts, listed in eco_drc.rpt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+   * - metal spacing
+     - 329
+   * - end-of-line keep-out
+     - 37
+   * - short
+     - 25
+   * - cut spacing table
+     - 4
+   * - end-of-line spacing
+     - 1
+
+248 of them are on M4 and 108 on M5. 251 name one ECO-routed net alone, and
+126 name one or more of the 568 clock-rule obstructions. The same
+script on run 010's slice ended with none, in one attempt. The rebuilt slice
+carries the SRAM tap rule of run 012, so the tap wires are ruled and
+covered by obstructions too. The cause is not yet found, and the ECO slice
+is not signed off.

@@ -39,26 +39,26 @@ design.
 
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | ECO A not yet finished on the rebuilt slice (run 012: +5.3 ps) | setup +74.3 ps, TNS 0 | not yet made again (run 012: +30.6 ps) | 013 |
+| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | not signed off: ECO A on the rebuilt slice left router markers (run 012: +5.3 ps) | setup +74.3 ps, TNS 0 | not yet made again (run 012: +30.6 ps) | 013 |
 | Core clock, top | 1.0 GHz at SS | detailed-routed with no marker, its repair on extracted parasitics not finished at this commit (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
-| Hold at FF | no violation | slice +9.5 ps, top not yet routed (run 008: +8.3 ps) | not yet finished (run 012: +10.4 ps) | slice +6.3 ps, top not yet routed | not yet made | 013 |
+| Hold at FF | no violation | slice +9.5 ps, top not yet finished (run 008: +8.3 ps) | not signed off (run 012: +10.4 ps) | slice +6.3 ps, top not yet routed | not yet made | 013 |
 | Flat timing, both levels | no violation in any mode or corner | not yet run at this RTL (run 008: worst setup +22.0 ps, hold +8.3 ps) | not yet run | not yet run (run 011: +34.1 ps, +5.1 ps) | not yet run | `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
 | Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 262 added, none moved, 12 spare flops renamed (ECO A on the rebuilt slice, its route not yet finished); top not yet made again (run 010: 103 of 714) | no ECO | not yet made again (run 012: slice 380 of 460) | 013 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice not yet finished; top not yet made again |  | not yet made again | 013 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | slice not yet signed off; top not yet made again |  | not yet made again | 013 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | slice 24,343 cells, top not yet routed, taps and fill left out | not yet counted | slice 30,725, top not yet routed (run 011: 170,291 in all) | not yet counted | 013 |
+| ECO size | at most 1.5% of cells added or moved |  | slice 262 added, none moved, 12 spare flops renamed (ECO A on the rebuilt slice); top not yet made again (run 010: 103 of 714) | no ECO | not yet made again (run 012: slice 380 of 460) | 013 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice 396 router markers left after 3 attempts (329 metal spacing, 248 on M4), so not met; top not yet made again |  | not yet made again | 013 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice not signed off; top not yet made again |  | not yet made again | 013 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | slice 24,343 cells, top not yet finished, taps and fill left out | not yet counted | slice 30,725, top not yet routed (run 011: 170,291 in all) | not yet counted | 013 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
 | SLVT share | at most 35% | not yet counted at this RTL (run 008: whole 9.5%) | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | own checks |
-| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top not yet routed (run 008, before the macro power: 1.43%) | not yet analysed | slice 0.37%, top not yet routed | not yet analysed | 013 |
-| Power, TT |  | slice 40.8 mW, top not yet routed | not yet measured | slice 52.3 mW | not yet measured | 013 |
+| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top not yet finished (run 008, before the macro power: 1.43%) | not yet analysed | slice 0.37%, top not yet routed | not yet analysed | 013 |
+| Power, TT |  | slice 40.8 mW, top not yet finished | not yet measured | slice 52.3 mW | not yet measured | 013 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | not run | top 100% and 99.8%, slice 100% and 100% | not run | `make ci`, 013 |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | not run | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | not run | `make ci`, 013 |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet routed | slice not yet finished; top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | not yet made again | 013 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet finished | slice not signed off (ECO A left router markers); top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | not yet made again | 013 |
 
 ## Status
 
@@ -86,9 +86,16 @@ What this commit holds, from run 013:
   4.0 mW. The bank and FIFO SRAMs carry 5.5 mW from Liberty alone.
 * Every level rebuilt from synthesis on an empty build folder
   (`make signoff`, `make signoff-b8`), with the clock-tree step's SRAM tap
-  rule. Both slices give SIGNOFF PASS (29 checks). The base top is detailed-routed with no router marker, and its repair and the base's ECO slice were still being made when this commit landed (run 013).
+  rule. Both slices give SIGNOFF PASS (29 checks). The base top is detailed-routed with no router marker, and its repair was running when this commit landed. ECO A on the rebuilt base slice added 262 cells but its route left 396 markers after three attempts (run 013).
 
 Open and known weak points:
+
+* ECO A's route on the rebuilt base slice does not converge: 396 markers
+  stay after three attempts (329 metal spacing, mostly on M4 between
+  ECO-routed wires and on single ECO nets, 62 against the clock-rule
+  obstructions), where the same script on run 010's slice ended with none.
+  The rebuilt slice has the SRAM tap rule, so more clock shapes carry the
+  tree's spacing rule. The cause is not yet found.
 
 * The tops of all four products are to be made again at this RTL: the
   derivative's top is globally routed and waits for its detailed route, and
