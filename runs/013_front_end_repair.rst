@@ -239,7 +239,7 @@ started, 396 markers from its fifth iteration to its 64th (9,557 s in all)::
      - 1
 
 248 of them are on M4 and 108 on M5. 251 name one ECO-routed net alone, and
-126 name one or more of the 568 clock-rule obstructions. The same
+127 name one or more of the 568 clock-rule obstructions. The same
 script on run 010's slice ended with none, in one attempt. The rebuilt slice
 carries the SRAM tap rule of run 012, so the tap wires are ruled and
 covered by obstructions too. The cause is not yet found, and the ECO slice
