@@ -320,3 +320,13 @@ hold figures are before any hold repair.
      - 0
      - not run
      - not counted
+   * - Base ECO A on the rebuilt slice (013)
+     - 17bc74a
+     - ``tre_slice``, ECO revision
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +5.6
+     - 0
+     - +9.4
+     - none
+     - 0 in sign-off (396 router markers against the obstructions during the route), 0 shapes closer than the clock rule
+     - 274 of 365 added and renamed
