@@ -123,8 +123,34 @@ puts $handle [join [lsort $rerouted] \n]
 close $handle
 puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed, [llength $rerouted] nets to route again"
 
+# the router can stop on a pin without an access point (DRT-1231) of a net
+# that was not changed; that net's wires are taken out and the route runs
+# again
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $build_dir/repair_route_$attempt.log
+  set route [list detailed_route -output_drc $build_dir/repair_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} break
+  set handle [open $route_log]
+  set again {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL"} {
+      lappend again [[$inst findITerm [file tail $pin]] getNet]
+    }
+  }
+  close $handle
+  set again [lsort -unique [lmap net $again {expr {$net eq "NULL" ? [continue] : $net}}]]
+  if {![llength $again] || $attempt == 3} {
+    error "repair: detailed route stopped: $message"
+  }
+  foreach net $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "repair: attempt $attempt stopped on a pin without access, routed again: [join [lmap net $again {$net getName}] { }]"
+}
 fail "routing violations after repair" [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/repair_antennas.rpt
 fail "antenna violations after repair" [ant::antenna_violation_count]
