@@ -162,7 +162,7 @@ Results
      - 0.37%
      - SIGNOFF PASS, 29 checks
    * - base top
-     - detailed route, repair running
+     - detailed route; the repair stopped on DRT-1231 and runs again
      - +10.5 at global route
      -
      -
@@ -206,8 +206,19 @@ runs and ended with no marker and no antenna violation (12,699, 1,422, 833,
 parasitics the repair found 75 setup endpoints (worst -15.1 ps against its
 10 ps margin, at ``u_rec_out.spare_data[42]_reg/D``) and 42 hold endpoints
 (worst -1.9 ps), and mended them with 70 threshold swaps and 100 hold
-buffers: 174 cells new or changed, 327 nets to route again. Its route had
-not ended at this commit.
+buffers: 174 cells new or changed, 327 nets to route again. Its detailed
+route then stopped in its third iteration (65 markers left) on a pin of a
+net that the repair had not changed::
+
+    [ERROR DRT-1231] Pin u_distributor.upd_cycles\[243\]_reg/SE does not have access point
+    Error: repair.tcl, 127 DRT-1231
+
+The repair step now takes such a net's wires out and routes again, up to
+three attempts, as the ECO route does (38c3da0). The repair was started
+again with it and had not ended when this record was written, so the base
+top has no repaired database, no final reports and no sign-off in this run,
+and ECO B was not made. The base pass ended after 11,496 s at ``-j4`` with
+the top's and the ECO top's runs failed for it.
 
 ECO A on the rebuilt base slice
 -------------------------------

@@ -313,7 +313,7 @@ hold figures are before any hold repair.
    * - Base top at the repaired RTL (013)
      - 17bc74a
      - ``tre_top``
-     - detailed route, no marker (5,077 s); repair running at the landing
+     - detailed route, no marker (5,077 s); the repair stopped on DRT-1231
      - +10.5 at global route
      - 0
      - +13.6

@@ -40,7 +40,7 @@ design.
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +5.6 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +74.3 ps, TNS 0 | not yet made again (run 012: +30.6 ps) | 013 |
-| Core clock, top | 1.0 GHz at SS | detailed-routed with no marker, its repair on extracted parasitics not finished at this commit (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
+| Core clock, top | 1.0 GHz at SS | detailed-routed with no marker; its repair on extracted parasitics stopped on a pin without access and runs again with the mended step (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
 | Hold at FF | no violation | slice +9.5 ps, top not yet finished (run 008: +8.3 ps) | slice +9.4 ps, top not yet made again | slice +6.3 ps, top not yet routed | not yet made | 013 |
 | Flat timing, both levels | no violation in any mode or corner | not yet run at this RTL (run 008: worst setup +22.0 ps, hold +8.3 ps) | not yet run | not yet run (run 011: +34.1 ps, +5.1 ps) | not yet run | `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
@@ -86,7 +86,7 @@ What this commit holds, from run 013:
   4.0 mW. The bank and FIFO SRAMs carry 5.5 mW from Liberty alone.
 * Every level rebuilt from synthesis on an empty build folder
   (`make signoff`, `make signoff-b8`), with the clock-tree step's SRAM tap
-  rule. Both slices give SIGNOFF PASS (29 checks). The base top is detailed-routed with no router marker, and its repair was running when this commit landed. ECO A on the rebuilt base slice gives SIGNOFF PASS (30 checks).
+  rule. Both slices give SIGNOFF PASS (29 checks). The base top is detailed-routed with no router marker. Its repair stopped on a pin without an access point (DRT-1231) of a net that it had not changed; the repair step now routes such a net again, and the repair was running again when this commit landed. ECO A on the rebuilt base slice gives SIGNOFF PASS (30 checks).
 
 Open and known weak points:
 
