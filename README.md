@@ -62,8 +62,8 @@ design.
 
 ## Status
 
-Release 1.1 (274502c) is the last released state: the base and its ECO revision
-(release 1.0.1) and the derivative, signed off on their six configurations at
+Release 1.1 (274502c) is the last released state: the base and its ECO
+revision (release 1.0.1) and the derivative, signed off on their six configurations at
 the RTL before the front end's repair. Release 1.2 is the commit whose README
 says that one `make signoff` (the base and its ECO revision) and one
 `make signoff-b8` (the derivative and its ECO revision) from a clean
@@ -86,7 +86,12 @@ What this commit holds, from run 013:
   4.0 mW. The bank and FIFO SRAMs carry 5.5 mW from Liberty alone.
 * Every level rebuilt from synthesis on an empty build folder
   (`make signoff`, `make signoff-b8`), with the clock-tree step's SRAM tap
-  rule. Both slices give SIGNOFF PASS (29 checks). The base top is detailed-routed with no router marker. Its repair stopped on a pin without an access point (DRT-1231) of a net that it had not changed; the repair step now routes such a net again, and the repair was running again when this commit landed. ECO A on the rebuilt base slice gives SIGNOFF PASS (30 checks).
+  rule. Both slices give SIGNOFF PASS (29 checks), and ECO A on the rebuilt
+  base slice gives SIGNOFF PASS (30 checks). The base top is
+  detailed-routed with no router marker. Its repair stopped on a pin without
+  an access point (DRT-1231) of a net that it had not changed. The repair
+  step now routes such a net again, and the repair was running again when
+  this commit landed.
 
 Open and known weak points:
 
@@ -97,6 +102,15 @@ Open and known weak points:
   rule. The wires are the same, so the markers depended on the
   obstructions, but the script's count does not tell them apart, and the
   route took 9,557 s.
+* The tops of all four products are to be made again at this RTL: the base
+  top's repair was running again at this commit, the derivative's top is
+  globally routed and waits for its detailed route, and ECO B is to be made
+  on both repaired tops. ECO B's script takes the new reset register, so it
+  cannot be made on the databases of runs 010 to 012. The `[frozen]`
+  exceptions and ECO size limits of both ECO tops name the swept gates and
+  cell counts of those older tops, and are renewed with the first ECO B on
+  the rebuilt tops. ECO A on the derivative's rebuilt slice is still to be
+  made (it was stopped for memory).
 * Two mechanisms of the disable rule, the clear kept for a walker that was
   stalled through it and the walker's room masked until that clear reaches
   it, cannot be reached from the ports, and mutants of them pass every bench
