@@ -986,11 +986,17 @@ leaves and scan chains.
 The ECO route keeps the clock tree's wires. They are held as fixed wires while
 the router runs, and the router applies no non-default rule of a fixed wire to
 new wires beside it. Every shape of a clock net that lies under the tree's
-rule is therefore covered, for the length of the route, by an obstruction
-wider on each side by the rule's spacing less the layer's own (18 nm on M2 and
-M3, 24 nm on M4 and M5, 32 nm on M6 and M7), so that a new wire keeps the
-rule's spacing from it. None is made within 2 um of a clock net's own port
-pin, where the ports stand at the pin pitch and the rule cannot hold. The
+rule is therefore ringed, for the length of the route, by obstructions as wide
+as the rule's spacing less the layer's own (18 nm on M2 and M3, 24 nm on M4
+and M5, 32 nm on M6 and M7), so that a new wire keeps the rule's spacing from
+it. A single obstruction over an M4 or M5 shape and its spacing would be
+72 nm wide, and the layer asks 72 nm of spacing beside a shape wider than
+24 nm, which would keep new wires 96 nm from the clock wire against the
+rule's 48. None is made within 2 um of a clock net's own port pin, where the
+ports stand at the pin pitch and the rule cannot hold. Where an attempt
+leaves markers, the obstructions within 0.2 um of a marker are taken out,
+the nets at the markers are routed again, and the route ends when an attempt
+frees no obstruction and leaves no fewer markers. The rest of the
 obstructions are removed before the database is written, and the own
 clock-spacing check reads every ECO-routed shape, patches included, against
 the ruled clock shapes.

@@ -347,11 +347,13 @@ proc hold_wire {net} {
 }
 
 # the router applies no rule of a fixed wire to new wires beside it, so each
-# ruled clock shape is covered, while the route runs, by an obstruction that
-# is wider by the rule's spacing less the layer's own. None is made within
-# 2 um of the net's own port pin, where the ports stand at the pin pitch and
-# an obstruction held the top's apb_wdata pins beside pclk's out of reach (a
-# shape wider than 24 nm asks 72 nm of spacing on M5).
+# ruled clock shape is ringed, while the route runs, by obstructions as wide
+# as the rule's spacing less the layer's own. One obstruction over an M4 or
+# M5 shape and its spacing would be 72 nm wide, beside which the layer asks
+# 72 nm of spacing, and would keep new wires 96 nm from the clock wire
+# against the rule's 48.
+# None is made within 2 um of the net's own port pin, where the ports stand
+# at the pin pitch.
 proc clock_rule_obstructions {nets} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -384,8 +386,14 @@ proc clock_rule_obstructions {nets} {
       if {$layer_rule eq "NULL"} continue
       set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
       if {$extra <= 0} continue
-      lappend obstructions [odb::dbObstruction_create $block $layer \
-        [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+      set ring [list \
+        [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] $x1 [expr {$y2 + $extra}]] \
+        [list $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]] \
+        [list $x1 [expr {$y1 - $extra}] $x2 $y1] \
+        [list $x1 $y2 $x2 [expr {$y2 + $extra}]]]
+      foreach side $ring {
+        lappend obstructions [odb::dbObstruction_create $block $layer {*}$side]
+      }
     }
   }
   return $obstructions
@@ -548,12 +556,15 @@ proc eco_finish {{chains 1}} {
         lappend again [$block findNet $name]
       }
 
-      # a marker between an obstruction and an old wire at a fixed pin, such
-      # as a port pin beside pclk's, cannot be cleared by the router, so the
-      # obstructions there are taken out before the next attempt
+      # the report names an obstruction as a source only for some kinds of
+      # marker, and a marker beside one can be an old wire at a fixed pin,
+      # such as a port pin beside pclk's, that the router cannot clear. So
+      # the obstructions within 0.2 um of any marker are taken out before
+      # the next attempt, and the clock-spacing check judges the wires there.
       set dbu [$block getDbUnitsPerMicron]
-      set margin [expr {$dbu / 10}]
-      set pattern {srcs:[^\n]*obstruction:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+      set margin [expr {$dbu / 5}]
+      set pattern {srcs:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+      set removed_before $obstructions_removed
       foreach {line x1 y1 x2 y2 layer} [regexp -all -inline $pattern $report] {
         lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
         set kept {}
@@ -569,6 +580,15 @@ proc eco_finish {{chains 1}} {
         }
         set obstructions $kept
       }
+
+      # an attempt that neither lowered the count nor freed an obstruction
+      # would only repeat the one before
+      set markers_now [drt::detailed_route_num_drvs]
+      if {[info exists markers_before] && $markers_now >= $markers_before && $obstructions_removed == $removed_before} {
+        puts "eco: attempt $attempt left $markers_now markers, no fewer than the attempt before, and freed no obstruction"
+        break
+      }
+      set markers_before $markers_now
     } else {
       break
     }
