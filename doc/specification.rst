@@ -996,10 +996,13 @@ rule's 48. None is made within 2 um of a clock net's own port pin, where the
 ports stand at the pin pitch and the rule cannot hold. Where an attempt
 leaves markers, the obstructions within 0.2 um of a marker are taken out,
 the nets at the markers are routed again, and the route ends when an attempt
-frees no obstruction and leaves no fewer markers. The rest of the
-obstructions are removed before the database is written, and the own
-clock-spacing check reads every ECO-routed shape, patches included, against
-the ruled clock shapes.
+frees no obstruction and leaves no fewer markers. The router keeps the
+obstructions that it read at its first attempt, so those taken out still
+stand in its later attempts, and markers against them are counted again.
+The rest of the obstructions are removed before the database is written;
+sign-off's router check reads that database, and the own clock-spacing check
+reads every ECO-routed shape, patches included, against the ruled clock
+shapes.
 
 Derivative at eight banks
 -------------------------

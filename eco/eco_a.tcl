@@ -105,6 +105,16 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   set clear [new_cell NOR2x1_ASAP7_75t_R eco_${bank}_flag_clear flag_wdata_in\[$bank\]_reg \
     A $write_status_n B [lindex $flag_wdata_n $bank]]
   set clear [new_cell BUFx4_ASAP7_75t_R eco_${bank}_flag_clear_buffer flag_wdata_in\[$bank\]_reg A $clear]
+  # the clear reaches the farthest bank at eight banks over 204 um, where
+  # it missed the slew limit at SS (332 ps against 320), while 171 um at
+  # six banks held it (189 ps), so a clear that runs further than 180 um
+  # gets a second buffer halfway
+  lassign [[find_inst flag_wdata_in\[$bank\]_reg] getLocation] clear_x clear_y
+  lassign [[find_inst spare_${bank}_oa21x2_0] getLocation] keep_x keep_y
+  if {abs($clear_x - $keep_x) + abs($clear_y - $keep_y) > 180 * [$block getDbUnitsPerMicron]} {
+    set clear [new_cell BUFx4_ASAP7_75t_R eco_${bank}_flag_clear_repeater spare_${bank}_oa21x2_0 A $clear]
+    [find_inst eco_${bank}_flag_clear_repeater] setLocation [expr {($clear_x + $keep_x) / 2}] [expr {($clear_y + $keep_y) / 2}]
+  }
   set flag_n [pin_net spare_${bank}_sdfhx1_1 QN]
   set keep_n [use_spare $bank oa21x2 A1 $flag_n A2 $clear B $carry_n]
   # the reset from a new driver on the copy of its tree that passes nearest

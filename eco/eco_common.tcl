@@ -321,31 +321,6 @@ proc boundary_pin_nets {} {
   return [dict keys $found]
 }
 
-# a clock net's wire is held for the router as a one-point fixed path in
-# front of the same wire, because the router takes a net's wiring type from
-# its first path, and the whole wire waits in the net's global wire
-proc hold_wire {net} {
-  set wire [$net getWire]
-  set backup [odb::dbWire_create $net 1]
-  $backup append $wire
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] ni {4 5}} {
-    if {$op == 0} {
-      set layer [$decoder getLayer]
-    }
-  }
-  set point [lrange [$decoder getPoint] 0 1]
-  odb::dbWire_destroy $wire
-  set wire [odb::dbWire_create $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $layer FIXED
-  $encoder addPoint {*}$point
-  $encoder end
-  $wire append $backup
-}
-
 # the router applies no rule of a fixed wire to new wires beside it, so each
 # ruled clock shape is ringed, while the route runs, by obstructions as wide
 # as the rule's spacing less the layer's own. One obstruction over an M4 or
@@ -397,14 +372,6 @@ proc clock_rule_obstructions {nets} {
     }
   }
   return $obstructions
-}
-
-proc release_wire {net} {
-  set backup [$net getGlobalWire]
-  odb::dbWire_destroy [$net getWire]
-  set wire [odb::dbWire_create $net]
-  $wire append $backup
-  odb::dbWire_destroy $backup
 }
 
 # legalize the new cells with every other cell held, route the changed nets
@@ -561,6 +528,10 @@ proc eco_finish {{chains 1}} {
       # such as a port pin beside pclk's, that the router cannot clear. So
       # the obstructions within 0.2 um of any marker are taken out before
       # the next attempt, and the clock-spacing check judges the wires there.
+      # The router keeps the obstructions that it read at its first attempt,
+      # so those taken out here still stand in its later attempts, and the
+      # markers against them are counted again; the database written at the
+      # end has none, and sign-off's router check judges it.
       set dbu [$block getDbUnitsPerMicron]
       set margin [expr {$dbu / 5}]
       set pattern {srcs:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}

@@ -69,3 +69,37 @@ proc wire_rects {net} {
   return $rects
 }
 set ::wire_patches 0
+
+# a clock net's wire is held for the router as a one-point fixed path in
+# front of the same wire, because the router takes a net's wiring type from
+# its first path, and the whole wire waits in the net's global wire
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set backup [odb::dbWire_create $net 1]
+  $backup append $wire
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] ni {4 5}} {
+    if {$op == 0} {
+      set layer [$decoder getLayer]
+    }
+  }
+  set point [lrange [$decoder getPoint] 0 1]
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}$point
+  $encoder end
+  $wire append $backup
+}
+
+# the held wire back as it was
+proc release_wire {net} {
+  set backup [$net getGlobalWire]
+  odb::dbWire_destroy [$net getWire]
+  set wire [odb::dbWire_create $net]
+  $wire append $backup
+  odb::dbWire_destroy $backup
+}
