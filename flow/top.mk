@@ -164,7 +164,7 @@ $(TOP)/route.odb: $(TOP)/route.key
 top-route: $(TOP)/route.odb
 
 # slew and capacitance repair on the extracted routed database
-$(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl flow/wire_rects.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/repair.odb: $(TOP)/repair.key
