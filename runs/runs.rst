@@ -330,3 +330,43 @@ hold figures are before any hold repair.
      - none
      - 0 in sign-off (396 router markers against the obstructions during the route), 0 shapes closer than the clock rule
      - 274 of 365 added and renamed
+   * - Base slice rebuilt on a new machine (014)
+     - 8e549c4
+     - ``tre_slice``
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +50.7
+     - 0
+     - +9.5
+     - none
+     - 0
+     - 3,472 um2 of cells
+   * - Derivative slice rebuilt on a new machine (014)
+     - 8e549c4
+     - ``tre_slice`` at 8 banks
+     - sign-off, SIGNOFF PASS (29 checks)
+     - +75.0
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 4,294 um2 of cells
+   * - Base ECO A with the ringed obstructions (014)
+     - 84f4b75
+     - ``tre_slice``, ECO revision
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +10.8
+     - 0
+     - +9.6
+     - none
+     - 0 in sign-off (256 router markers in the route, 201 of them at obstructions already taken out), 0 shapes closer than the clock rule
+     - 274 of 365 added and renamed
+   * - Derivative ECO A at the repaired RTL (014)
+     - 84f4b75
+     - ``tre_slice`` at 8 banks, ECO revision
+     - sign-off, SIGNOFF PASS (30 checks); before the flag clear's second buffer, SIGNOFF FAIL on one pin's slew (332 ps against 320)
+     - +45.2
+     - 0
+     - +7.3
+     - none
+     - 0 router markers after the first attempt
+     - 381 of 460 added and renamed

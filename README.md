@@ -32,33 +32,33 @@ SRAM rests on its typical-only view with a 10% derate and is an estimate.
 
 This commit's top RTL carries the front end's repair (run 013), which
 changes the top of every product, so every level is being laid out again.
-The table gives the figures of run 013 where a level has been rebuilt at
-this RTL. Where it has not, it says so and gives the last figure, from a
+The table gives the figures of runs 013 and 014 where a level has been
+rebuilt at this RTL. Where it has not, it says so and gives the last figure, from a
 database made before the repair (runs 008 to 012), which is not the current
 design.
 
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +5.6 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +74.3 ps, TNS 0 | not yet made again (run 012: +30.6 ps) | 013 |
-| Core clock, top | 1.0 GHz at SS | detailed-routed with no marker; its repair on extracted parasitics stopped on a pin without access and runs again with the mended step (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
-| Hold at FF | no violation | slice +9.5 ps, top not yet finished (run 008: +8.3 ps) | slice +9.4 ps, top not yet made again | slice +6.3 ps, top not yet routed | not yet made | 013 |
+| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +10.8 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +75.0 ps, TNS 0 | setup +45.2 ps, TNS 0 | 014 |
+| Core clock, top | 1.0 GHz at SS | detailed-routed with no marker (+10.5 ps at global route); its repair on extracted parasitics leaves 8 router markers (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
+| Hold at FF | no violation | slice +9.5 ps, top not yet finished (run 008: +8.3 ps) | slice +9.6 ps, top not yet made again | slice +7.3 ps, top not yet routed | slice +7.3 ps, top not yet made | 014 |
 | Flat timing, both levels | no violation in any mode or corner | not yet run at this RTL (run 008: worst setup +22.0 ps, hold +8.3 ps) | not yet run | not yet run (run 011: +34.1 ps, +5.1 ps) | not yet run | `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
 | Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top not yet made again (run 010: 103 of 714) | no ECO | not yet made again (run 012: slice 380 of 460) | 013 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, and no ECO-routed shape closer to a clock wire than its rule (0 of 34,750 shapes); top not yet made again |  | not yet made again | 013 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made again |  | not yet made again | 013 |
+| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top not yet made again (run 010: 103 of 714) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top not yet made | 014 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, and no ECO-routed shape closer to a clock wire than its rule (0 of 21,055 shapes); top not yet made again |  | slice: no marker after the route's first attempt, none in sign-off's router check; top not yet made | 014 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made again |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made | 014 |
 | Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | slice 24,343 cells, top not yet finished, taps and fill left out | not yet counted | slice 30,725, top not yet routed (run 011: 170,291 in all) | not yet counted | 013 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
 | SLVT share | at most 35% | not yet counted at this RTL (run 008: whole 9.5%) | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | own checks |
 | Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top not yet finished (run 008, before the macro power: 1.43%) | not yet analysed | slice 0.37%, top not yet routed | not yet analysed | 013 |
-| Power, TT |  | slice 40.8 mW, top not yet finished | not yet measured | slice 52.3 mW | not yet measured | 013 |
+| Power, TT |  | slice 40.8 mW, top not yet finished | slice 40.8 mW | slice 52.3 mW | slice 52.4 mW | 014 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | not run | top 100% and 99.8%, slice 100% and 100% | not run | `make ci`, 013 |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | not run | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | not run | `make ci`, 013 |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet finished | slice SIGNOFF PASS (30 checks); top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | not yet made again | 013 |
+| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet finished | slice SIGNOFF PASS (30 checks); top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | slice SIGNOFF PASS (30 checks); top not yet made | 014 |
 
 ## Status
 
@@ -71,7 +71,7 @@ checkout with an empty build folder gave SIGNOFF PASS on all eight
 configurations, with signoff/pending empty and every own check passing. That
 has not been made yet.
 
-What this commit holds, from run 013:
+What this commit holds, from runs 013 and 014:
 
 * The front end's repair. A walk error no longer puts the decoder into
   discard, so the walk recovers at the first sync after the failing event
@@ -84,49 +84,56 @@ What this commit holds, from run 013:
 * The macro power that IR drop is analysed with: 1.2 mW is added to each map
   SRAM, which Liberty gives 2.82 mW, so each carries the specification's
   4.0 mW. The bank and FIFO SRAMs carry 5.5 mW from Liberty alone.
-* Every level rebuilt from synthesis on an empty build folder
-  (`make signoff`, `make signoff-b8`), with the clock-tree step's SRAM tap
-  rule. Both slices give SIGNOFF PASS (29 checks), and ECO A on the rebuilt
-  base slice gives SIGNOFF PASS (30 checks). The base top is
-  detailed-routed with no router marker. Its repair stopped on a pin without
-  an access point (DRT-1231) of a net that it had not changed. The repair
-  step now routes such a net again, and the repair was running again when
-  this commit landed.
+* Every level rebuilt from synthesis on a new machine with an empty build
+  folder (run 014). Both slices and both ECO slices give SIGNOFF PASS (29
+  and 30 checks). The ECO route rings each ruled clock shape with
+  obstructions as wide as the rule's extra spacing, and the derivative's
+  ECO A routed clean in its first attempt. A flag clear of ECO A longer than
+  180 um gets a second buffer, which the derivative's bank 7 needed for the
+  slew limit.
+* The base top's detailed route ends with no marker. Its repair stage now
+  holds the clock wires fixed, as the ECO route does, routes again the nets
+  at markers as well as at a pin without access, and keeps two free sites
+  beside each new cell. The repair's route still ends with 8 markers that
+  no attempt clears, in a band just north of the pin edges of `u_slice2`
+  and `u_slice3` (run 014), so the base top has no repaired database yet.
 
 Open and known weak points:
 
-* ECO A's route on the rebuilt base slice reported 396 markers after its
-  three attempts while the clock-rule obstructions were in place (329 metal
-  spacing, mostly on M4). Once they were taken out, sign-off's router check
-  found none and the own clock-spacing check found no shape closer than the
-  rule. The wires are the same, so the markers depended on the
-  obstructions, but the script's count does not tell them apart, and the
-  route took 9,557 s.
-* The tops of all four products are to be made again at this RTL: the base
-  top's repair was running again at this commit, the derivative's top is
-  globally routed and waits for its detailed route, and ECO B is to be made
-  on both repaired tops. ECO B's script takes the new reset register, so it
-  cannot be made on the databases of runs 010 to 012. The `[frozen]`
-  exceptions and ECO size limits of both ECO tops name the swept gates and
-  cell counts of those older tops, and are renewed with the first ECO B on
-  the rebuilt tops. ECO A on the derivative's rebuilt slice is still to be
-  made (it was stopped for memory).
+* ECO A's route on the base slice leaves 256 markers after three attempts
+  (run 014). 201 name a clock-rule obstruction that the script had already
+  taken out: the router keeps the obstructions that it read at its first
+  attempt, so the later attempts repeat. Sign-off's router check finds none
+  on the written database, and the own clock-spacing check finds no shape
+  closer than the rule, but the script's count does not tell the kinds
+  apart, and the two later attempts took 2,618 of the step's 4,078 s in
+  the second base pass.
+* The tops of all four products are still to be made at this RTL: the
+  base top's repair leaves 8 router markers in front of the pins of
+  `u_slice2` and `u_slice3`, likely from the hold buffers set on the slices'
+  port nets there (not yet tried), the derivative's top is globally routed
+  and waits for its detailed route, and ECO B is to be made on both
+  repaired tops. ECO B's script takes the new reset register, so it cannot
+  be made on the databases of runs 010 to 012. The `[frozen]` exceptions
+  and ECO size limits of both ECO tops name the swept gates and cell counts
+  of those older tops, and are renewed with the first ECO B on the rebuilt
+  tops.
 * Two mechanisms of the disable rule, the clear kept for a walker that was
   stalled through it and the walker's room masked until that clear reaches
   it, cannot be reached from the ports, and mutants of them pass every bench
   run (doc/verification.rst).
-* The base's ECO slice has +5.6 ps of setup at SS (run 013; +5.3 ps in run
-  012 on bank 1's carry register, captured on the ungated leaf ahead of the
-  bank's gated leaf).
-* The derivative slice's worst hold is a port input register (+6.3 ps at
-  sign-off), whose long input wires extract below the global route's
-  estimate.
+* The base's ECO slice has +10.8 ps of setup at SS (run 014; +5.6 ps in
+  run 013), on bank 1's carry register, captured on the ungated leaf ahead
+  of the bank's gated leaf.
+* The derivative slice's worst hold is a port input register (+7.3 ps at
+  sign-off in run 014), whose long input wires extract below the global
+  route's estimate.
 * ECO B's gain in the bench is small (about two cycles for each pass of the
   test chain), and the ECO bench's one-block-a-cycle check on that case has
   a thin margin (doc/verification.rst). The held-slice walk checks a bound
   and does not tell the two stall rules apart at either bank count.
 * Each pass takes about five hours, and the tops' detailed routes, repairs
-  and ECO B routes run one at a time under a lock (about 20 GB each), so the
+  and ECO B routes run one at a time under a lock (23 to 25 GB each), so the
   two passes do not both end in one session. Only one make may work in a
   build folder at a time, and only one `b8-` goal may be given to one make.
 
