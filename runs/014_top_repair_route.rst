@@ -133,9 +133,8 @@ then met these faults in turn, each in a run of its own:
   nets) and met the same DRT-1231 in its first attempt, then 807, 24, 18, 9
   and 8 markers in its second attempt's first passes, at the same places,
   one of them now a short with the clock leaf
-  ``clknet_leaf_325_clknet_top_regs``. Its third attempt was still running
-  when this record was written, and is expected to end as the first run's
-  did.
+  ``clknet_leaf_325_clknet_top_regs``. Its third attempt was stopped
+  unfinished so that this run could land.
 
 The band lies 3 to 6 um north of the pin edges of ``u_slice2`` and
 ``u_slice3``, which are mirrored (MX) so that their pins face north at

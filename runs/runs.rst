@@ -370,3 +370,13 @@ hold figures are before any hold repair.
      - none
      - 0 router markers after the first attempt
      - 381 of 460 added and renamed
+   * - Base top's repair route at the repaired RTL (014)
+     - b0d2de0
+     - ``tre_top``
+     - detailed route, no marker (1,921 s); the repair's route leaves 8 markers north of ``u_slice2`` and ``u_slice3``
+     - +10.5 at global route
+     - 0
+     - +13.6 at global route
+     - 0
+     - 8 after the repair (none after the detailed route)
+     - 48,181 cells without taps after the detailed route
