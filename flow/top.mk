@@ -163,8 +163,9 @@ $(TOP)/route.odb: $(TOP)/route.key
 
 top-route: $(TOP)/route.odb
 
-# slew and capacitance repair on the extracted routed database
-$(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl flow/wire_rects.tcl $(TOP_LATE) $(TOOLS) FORCE
+# slew, capacitance, setup and hold repair on the extracted routed
+# database, then a new global and detailed route of every net
+$(TOP)/repair.key: $(TOP)/route.odb flow/top/extract.tcl flow/top/repair.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/repair.odb: $(TOP)/repair.key

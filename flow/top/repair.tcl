@@ -35,12 +35,6 @@ proc net_states {} {
 
 set before [cell_states]
 set connections [net_states]
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set wired [$net getName] 1
-  }
-}
 report_check_types -max_slew -max_capacitance -violators
 global_route -start_incremental
 
@@ -109,50 +103,35 @@ foreach name $changed {
     }
   }
 }
-foreach name [dict keys $nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 global_route -end_incremental
+puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed"
 
-# the detailed router keeps every net that still has its wires and routes
-# the rest, so the changed nets and those that the incremental global route
-# took up are the ones routed again
-set rerouted {}
+# every net is then routed again, globally and in detail, as in the route
+# stage. Routed only where the repair changed them, the new nets met wires
+# that their incremental guides left them no way past: run 015's repair
+# ended three attempts with the same 8 markers, in the crowded band north
+# of the pin edges of u_slice2 and u_slice3, whether the clock wires there
+# were held fixed or left free, and rerouting the nets at the markers did
+# not move them. The route stage had routed the same band clean.
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set name [$net getName]
-  if {[$net getWire] eq "NULL" && ([dict exists $wired $name] || ![dict exists $connections $name])} {
-    lappend rerouted $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr routed
   }
 }
-set handle [open $build_dir/repair_nets.txt w]
-puts $handle [join [lsort $rerouted] \n]
-close $handle
-puts "repair: [llength $changed] cells new or changed, [dict size $nets] nets changed, [llength $rerouted] nets to route again"
-
-# the clock nets keep their wires. Read back from the database, the tree's
-# wires carry the rule's spacing up to the pins, where the router had
-# tapered them to the default and the database does not record it, and the
-# router marked 64 such ends against the rails that it could not clear. So
-# they are held as fixed, and the router then neither marks nor moves them.
-source flow/wire_rects.tcl
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    lappend clock_nets $net
-    hold_wire $net
-  }
+puts "repair: wires of $routed nets taken out"
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "repair: [llength $clock_nets] clock nets held"
+global_route -congestion_report_file $build_dir/repair_congestion.rpt -verbose
 
 # the router can stop on a pin without an access point (DRT-1231) of a net
-# that was not changed, and it can leave a few markers that its later passes
-# do not clear (8 in a band of crowded M2 in run 014). Either way the wires
-# of the nets named there are taken out and the route runs again, up to
-# three attempts, the first two with 16 passes each.
+# that was not changed (u_distributor.upd_cycles[243]_reg/SE in runs 013 to
+# 015), and it can leave a few markers that its later passes do not clear.
+# Either way the wires of the nets named there are taken out and the route
+# runs again, up to three attempts, the first two with 16 passes each.
 set_thread_count $route_threads
 set attempts 3
 for {set attempt 1} {1} {incr attempt} {
@@ -180,7 +159,7 @@ for {set attempt 1} {1} {incr attempt} {
   } else {
     break
   }
-  set again [lsort -unique [lmap net $again {expr {$net eq "NULL" || $net in $clock_nets ? [continue] : $net}}]]
+  set again [lsort -unique [lmap net $again {expr {$net eq "NULL" ? [continue] : $net}}]]
   if {![llength $again] || $attempt == $attempts} {
     if {$failed} {
       error "repair: detailed route stopped: $message"
@@ -193,9 +172,6 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   puts "repair: attempt $attempt left [expr {$failed ? {a pin without access} : [drt::detailed_route_num_drvs]}], routed again: [join [lmap net $again {$net getName}] { }]"
-}
-foreach net $clock_nets {
-  release_wire $net
 }
 # a database with markers is kept for their study, apart from the stage's
 if {[drt::detailed_route_num_drvs]} {
