@@ -56,9 +56,9 @@ pipelined for the clock and the event, value and timestamp queues are built
 of flip-flops. The slice synthesized to 21,305 cells at 6 banks. Six banks is
 the setting that brings the engine nearest 131,000 placed instances (run
 record "Trial synthesis and the choice of BANKS"). The planned sizes above are
-the routed databases' cells without taps and fill (slice 24,335 in run 005,
-top 47,645 in run 007), and they are the sizes that the ECO limits count
-from. The size ceilings in the sign-off limits (56,000 cells for the slice
+the routed databases' cells without taps, fill, SRAMs and slices
+(scripts/cell_count.tcl): the slice 24,343 in run 013 and the repaired top
+48,285 in run 015, and they are the sizes that the ECO limits count from. The size ceilings in the sign-off limits (56,000 cells for the slice
 and 38,000 for the top, each allowed 1.5 times at synthesis) are twice each
 level's first estimate, and both levels synthesize well inside them.
 
@@ -972,8 +972,9 @@ ECO A changes the EX stage of every bank and the slice status register. ECO B
 changes the stall rule at the top. Each is a script on the routed database,
 with placement and the clock tree frozen and at most 1.5% of the level's
 instances added or moved, counted on the routed base database without taps
-and fill. That is 365 of the slice's 24,335 cells (run 005) and 714 of the
-top's 47,645 (run 007). Resized cells are counted and reported apart.
+and fill. That is 365 of the slice's 24,343 cells (run 013) and 724 of the
+repaired top's 48,285 (run 015). Resized cells are counted and reported
+apart.
 
 Spare cells are placed after global placement. Each bank pipeline has 4
 ``NAND2``, 4 ``NOR2``, 4 ``INV``, 2 ``AO22``, 2 ``OA21`` and 2 ``XOR2`` (all

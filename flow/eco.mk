@@ -149,12 +149,12 @@ $(ECO_VIEW_FILES) $(ECO_INSERTION) &: $(ECO_VIEWS)/views.key
 
 eco-views: $(ECO_VIEW_FILES) $(ECO_INSERTION)
 
-$(ECO_TOP)/eco.key: $(TOP)/repair.odb eco/eco_b.tcl $(ECO_COMMON) $(ECO_TOP_LATE) $(TOOLS) FORCE
+$(ECO_TOP)/eco.key: $(TOP)/fix.odb eco/eco_b.tcl $(ECO_COMMON) $(ECO_TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(ECO_TOP)/repair.odb: $(ECO_TOP)/eco.key
 	@rm -f $@
-	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/repair.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
+	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/fix.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
 	@cp $(TOP)/scan_chains.txt $(ECO_TOP)/scan_chains.txt
 	@head -n 7 $(ECO_TOP)/eco_report.txt
 

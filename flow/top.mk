@@ -123,7 +123,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLICE_GDS ?= $(SLICE)/final.gds
 
-.PHONY: top-cts top-grt top-route top-repair top-final top-gds top-signoff
+.PHONY: top-cts top-grt top-route top-repair top-fix top-final top-gds top-signoff
 
 # clock tree with the slices and SRAMs joined by hand, then repair
 $(TOP)/cts.key: $(TOP)/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl $(TOP_LATE) $(TOOLS) FORCE
@@ -176,11 +176,24 @@ $(TOP)/repair.odb: $(TOP)/repair.key
 
 top-repair: $(TOP)/repair.odb
 
+# slew and capacitance misses that the new route leaves, mended by buffers
+# as an ECO on the repaired database, on its own extracted parasitics
+$(TOP)/fix.key: $(TOP)/repair.odb flow/top/fix_extract.tcl flow/top/fix.tcl eco/eco_common.tcl flow/wire_rects.tcl $(TOP_LATE) $(TOOLS) FORCE
+	$(stage_key)
+
+$(TOP)/fix.odb: $(TOP)/fix.key
+	@rm -f $@
+	$(call top_openroad,flow/top/fix_extract.tcl,fix_extract)
+	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(TOP) ECO_BASE=$(TOP)/repair.odb ECO_OUT=$@ openroad -exit -no_init flow/top/fix.tcl,$(TOP)/fix.log)
+	@grep "^fix:" $(TOP)/fix.log
+
+top-fix: $(TOP)/fix.odb
+
 # fill, database, DEF, netlist and parasitics, then timing in each mode and
 # corner in a session of its own, and the clock at the typical corner
 report_openroad = $(call run_logged,SIGNOFF_MODE=$(1) REPORT_CORNER=$(2) BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/final_report.tcl,$(TOP)/final_report_$(1)_$(2).log)
 
-$(TOP)/final.key: $(TOP)/repair.odb flow/top/final.tcl flow/top/final_report.tcl $(TOP_LATE) $(TOOLS) FORCE
+$(TOP)/final.key: $(TOP)/fix.odb flow/top/final.tcl flow/top/final_report.tcl $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/final.odb: $(TOP)/final.key

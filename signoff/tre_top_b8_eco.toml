@@ -16,7 +16,7 @@ macro_mw.fakeram7_2048x39 = 1.2
 
 # placement, clock tree, outline and pins against the routed derivative top
 [frozen]
-start = "build/b8/tre_top/repair.odb"
+start = "build/b8/tre_top/fix.odb"
 keep = ["ports", "placement", "clock_tree", "outline", "pins"]
 except = ["_76136_", "_76137_", "_76138_"]
 reason = "the gates of the base stall rule, which drove only the stall register's input, are taken out once the new rule drives it"

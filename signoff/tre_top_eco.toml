@@ -16,16 +16,17 @@ macro_mw.fakeram7_2048x39 = 1.2
 
 # placement, clock tree, outline and pins against the routed base top
 [frozen]
-start = "build/tre_top/repair.odb"
+start = "build/tre_top/fix.odb"
 keep = ["ports", "placement", "clock_tree", "outline", "pins"]
 except = ["_77163_", "_77164_", "_77165_", "_77166_", "_77167_", "_77168_"]
 reason = "the gates of the base stall rule, which drove only the stall register's input, are taken out once the new rule drives it"
 
-# at most 1.5% of the routed base top's 47,645 cells added or moved
+# at most 1.5% of the repaired base top's 48,285 cells (run 015, without
+# taps, SRAMs and slices, scripts/cell_count.tcl) added or moved
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 714
+max = 724
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 source flow/top/open_corners.tcl
-read_db $build_dir/repair.odb
+read_db $build_dir/fix.odb
 
 # fill every gap in the rows, taps and endcaps stay
 filler_placement $fill_cells
