@@ -152,7 +152,8 @@ eco-views: $(ECO_VIEW_FILES) $(ECO_INSERTION)
 $(ECO_TOP)/eco.key: $(TOP)/fix.odb eco/eco_b.tcl $(ECO_COMMON) $(ECO_TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
-$(ECO_TOP)/repair.odb: $(ECO_TOP)/eco.key
+# ECO B's database takes the name that the top's final stage reads
+$(ECO_TOP)/fix.odb: $(ECO_TOP)/eco.key
 	@rm -f $@
 	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/fix.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
 	@cp $(TOP)/scan_chains.txt $(ECO_TOP)/scan_chains.txt
@@ -160,7 +161,7 @@ $(ECO_TOP)/repair.odb: $(ECO_TOP)/eco.key
 
 eco_report_openroad = $(call run_logged,SIGNOFF_MODE=$(1) REPORT_CORNER=$(2) BUILD_DIR=$(ECO_TOP) openroad -exit -no_init flow/top/final_report.tcl,$(ECO_TOP)/final_report_$(1)_$(2).log)
 
-$(ECO_TOP)/final.key: $(ECO_TOP)/repair.odb flow/top/final.tcl flow/top/final_report.tcl $(ECO_TOP_LATE) $(TOOLS) FORCE
+$(ECO_TOP)/final.key: $(ECO_TOP)/fix.odb flow/top/final.tcl flow/top/final_report.tcl $(ECO_TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.key

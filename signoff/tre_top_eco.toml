@@ -18,7 +18,7 @@ macro_mw.fakeram7_2048x39 = 1.2
 [frozen]
 start = "build/tre_top/fix.odb"
 keep = ["ports", "placement", "clock_tree", "outline", "pins"]
-except = ["_77163_", "_77164_", "_77165_", "_77166_", "_77167_", "_77168_"]
+except = ["_77330_", "_77331_", "_77332_", "_77333_", "_77334_"]
 reason = "the gates of the base stall rule, which drove only the stall register's input, are taken out once the new rule drives it"
 
 # at most 1.5% of the repaired base top's 48,285 cells (run 015, without
