@@ -380,3 +380,33 @@ hold figures are before any hold repair.
      - 0
      - 8 after the repair (none after the detailed route)
      - 48,181 cells without taps after the detailed route
+   * - Base top, repair routed again in whole, fix stage (015)
+     - 7875514
+     - ``tre_top``
+     - sign-off, SIGNOFF PASS (30 checks); before the fix stage, SIGNOFF FAIL on one pin's slew (329.8 ps against 320)
+     - +10.6
+     - 0
+     - +0.5
+     - 0
+     - 0 router markers (repair route and fix)
+     - 48,286 cells without taps after the fix
+   * - Derivative top at the repaired RTL (015)
+     - 7875514
+     - ``tre_top`` at 8 banks
+     - sign-off, SIGNOFF PASS (29 checks, recorded); the run before failed only the record check
+     - +1.7
+     - 0
+     - +3.0
+     - 0
+     - 0 router markers
+     - 47,972 cells without taps after the fix
+   * - Base ECO B on the fixed top (015)
+     - 7875514
+     - ``tre_top``, ECO revision
+     - sign-off, SIGNOFF PASS (30 checks, recorded)
+     - +11.1
+     - 0
+     - +0.5
+     - none
+     - 0 router markers after the first attempt
+     - 103 of 724 added and moved

@@ -74,36 +74,36 @@ tre_top-eco,bench_cycles,68134
 tre_top-eco,bench_held_blocks_per_cycle,0.9544
 tre_top-eco,bench_steady_end_ns,33854.7
 tre_top-eco,bench_steady_start_ns,29784.7
-tre_top-eco,cell_area_um2,6693.52
+tre_top-eco,cell_area_um2,6743.53
 tre_top-eco,core_area_um2,120769
 tre_top-eco,die_area_um2,122276
 tre_top-eco,eco_cells,103
 tre_top-eco,excepted_endpoints,348
 tre_top-eco,exceptions,7
-tre_top-eco,hold_slack_ns,0.008327
+tre_top-eco,hold_slack_ns,0.000495
 tre_top-eco,max_delays_ns,1
 tre_top-eco,period_ns,1
-tre_top-eco,power_mw,194.001
-tre_top-eco,setup_slack_ns,0.022007
-tre_top-eco,synth_cells,44851
-tre_top-eco,timed_endpoints,32910
-tre_top-eco,wire_length_um,388228
+tre_top-eco,power_mw,196.478
+tre_top-eco,setup_slack_ns,0.011106
+tre_top-eco,synth_cells,44954
+tre_top-eco,timed_endpoints,32966
+tre_top-eco,wire_length_um,389024
 tre_top_b8,bench_blocks_per_cycle,1
 tre_top_b8,bench_contention_blocks_per_cycle,0.986
 tre_top_b8,bench_cycles,91514
-tre_top_b8,bench_held_blocks_per_cycle,0.9947
+tre_top_b8,bench_held_blocks_per_cycle,0.9844
 tre_top_b8,bench_steady_end_ns,39454.7
 tre_top_b8,bench_steady_start_ns,35384.7
-tre_top_b8,cell_area_um2,6643.64
+tre_top_b8,cell_area_um2,6713.04
 tre_top_b8,core_area_um2,145702
 tre_top_b8,die_area_um2,147358
 tre_top_b8,excepted_endpoints,348
 tre_top_b8,exceptions,7
-tre_top_b8,hold_slack_ns,0.00928
+tre_top_b8,hold_slack_ns,0.00301
 tre_top_b8,max_delays_ns,1
 tre_top_b8,period_ns,1
-tre_top_b8,power_mw,240.008
-tre_top_b8,setup_slack_ns,0.033095
-tre_top_b8,synth_cells,44173
-tre_top_b8,timed_endpoints,32862
-tre_top_b8,wire_length_um,373241
+tre_top_b8,power_mw,242.315
+tre_top_b8,setup_slack_ns,0.001714
+tre_top_b8,synth_cells,44829
+tre_top_b8,timed_endpoints,32918
+tre_top_b8,wire_length_um,383186

@@ -9,14 +9,15 @@ pipelines, which the host drains over a 64-bit record stream. It is built in
 ASAP7 at 1.0 GHz in two levels: `tre_slice`, hardened once and placed four
 times, and `tre_top` on an L-shaped outline.
 
-![routed slice](runs/pictures/013_tre_slice.png)
+![routed top](runs/pictures/015_tre_top.png)
 
-The base slice of run 013, rebuilt from synthesis at this RTL, signal metal
-M2 to M6: the six bank SRAMs in two columns along the east and west edges,
-each bank's pipeline beside its SRAM's pins, and the input registers, queue
-and crossbar along the south pin edge. The routed base top of release 1.1
-(run 010), the ECO slices with the ECO's new cells marked, and the
-derivative's slice and top are in runs/pictures, named by their run.
+The base top of run 015 at this RTL, routed, repaired and fixed, signal
+metal only: the four slices (two upright in the north-west, two mirrored
+in the south-east), the two map SRAMs and the record FIFO's SRAM in the
+front end beside the notch, and the distributor's wide bus running north
+and east to the slices' pin edges. The routed base slice (run 013), the ECO
+slices with the ECO's new cells marked, and the derivative's slice and top
+are in runs/pictures, named by their run.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ SRAM rests on its typical-only view with a 10% derate and is an estimate.
 
 This commit's top RTL carries the front end's repair (run 013), which
 changes the top of every product, so every level is being laid out again.
-The table gives the figures of runs 013 and 014 where a level has been
+The table gives the figures of runs 013 to 015 where a level has been
 rebuilt at this RTL. Where it has not, it says so and gives the last figure, from a
 database made before the repair (runs 008 to 012), which is not the current
 design.
@@ -40,25 +41,25 @@ design.
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +10.8 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +75.0 ps, TNS 0 | setup +45.2 ps, TNS 0 | 014 |
-| Core clock, top | 1.0 GHz at SS | detailed-routed with no marker (+10.5 ps at global route); its repair on extracted parasitics leaves 8 router markers (run 008: +22.0 ps) | not yet made again (run 010: +22.6 ps) | globally routed at +16.8 ps, not yet detailed-routed (run 011: +33.1 ps) | not yet made | 013 |
-| Hold at FF | no violation | slice +9.5 ps, top not yet finished (run 008: +8.3 ps) | slice +9.6 ps, top not yet made again | slice +7.3 ps, top not yet routed | slice +7.3 ps, top not yet made | 014 |
-| Flat timing, both levels | no violation in any mode or corner | not yet run at this RTL (run 008: worst setup +22.0 ps, hold +8.3 ps) | not yet run | not yet run (run 011: +34.1 ps, +5.1 ps) | not yet run | `make own-checks` and its ECO and `b8-` forms |
+| Core clock, top | 1.0 GHz at SS | setup +10.6 ps, TNS 0 | setup +11.1 ps, TNS 0 | setup +1.7 ps, TNS 0 | not yet made (run 012) | 015 |
+| Hold at FF | no violation | slice +9.5 ps, top +0.5 ps | slice +9.6 ps, top +0.5 ps | slice +7.3 ps, top +3.0 ps | slice +7.3 ps, top not yet made | 014, 015 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +10.6 ps, hold +0.5 ps (six modes and corners) | not yet run | worst setup +12.0 ps, hold +3.0 ps | not yet run | 015, `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
 | Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top not yet made again (run 010: 103 of 714) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top not yet made | 014 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, and no ECO-routed shape closer to a clock wire than its rule (0 of 21,055 shapes); top not yet made again |  | slice: no marker after the route's first attempt, none in sign-off's router check; top not yet made | 014 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made again |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made | 014 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | slice 24,343 cells, top not yet finished, taps and fill left out | not yet counted | slice 30,725, top not yet routed (run 011: 170,291 in all) | not yet counted | 013 |
+| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 724 (none moved) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top not yet made | 014, 015 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, and no ECO-routed shape closer to a clock wire than its rule (0 of 21,055 shapes); top: no marker after the first attempt, none in sign-off's router check, own clock-spacing check not yet run |  | slice: no marker after the route's first attempt, none in sign-off's router check; top not yet made | 014, 015 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made | 014, 015 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,634 cells flat (top 48,286 after the fix, slice 24,337), taps and fill left out | not yet counted | slice 30,725, top 47,972 after the fix | not yet counted | 015 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
-| SLVT share | at most 35% | not yet counted at this RTL (run 008: whole 9.5%) | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | own checks |
-| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top not yet finished (run 008, before the macro power: 1.43%) | not yet analysed | slice 0.37%, top not yet routed | not yet analysed | 013 |
-| Power, TT |  | slice 40.8 mW, top not yet finished | slice 40.8 mW | slice 52.3 mW | slice 52.4 mW | 014 |
+| SLVT share | at most 35% | top 8.3%, slice 11.3%, whole 10.3% | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | 015, own checks |
+| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both 1.77% | top 1.43%, both 1.77% | slice 0.37%, top 1.44%, both 1.80% | not yet analysed | 015 |
+| Power, TT |  | slice 40.8 mW, top 196.3 mW with the slices | slice 40.8 mW, top 196.5 mW | slice 52.3 mW, top 242.3 mW | slice 52.4 mW | 014, 015 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | not run | top 100% and 99.8%, slice 100% and 100% | not run | `make ci`, 013 |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | not run | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | not run | `make ci`, 013 |
-| Sign-off | SIGNOFF PASS at every level | slice SIGNOFF PASS (29 checks); top not yet finished | slice SIGNOFF PASS (30 checks); top not yet made again | slice SIGNOFF PASS (29 checks); top not yet routed | slice SIGNOFF PASS (30 checks); top not yet made | 014 |
+| Sign-off | SIGNOFF PASS at every level | slice (29 checks) and top (30) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | slice (29) and top (29) SIGNOFF PASS | slice SIGNOFF PASS (30 checks); top not yet made | 014, 015 |
 
 ## Status
 
@@ -71,7 +72,7 @@ checkout with an empty build folder gave SIGNOFF PASS on all eight
 configurations, with signoff/pending empty and every own check passing. That
 has not been made yet.
 
-What this commit holds, from runs 013 and 014:
+What this commit holds, from runs 013 to 015:
 
 * The front end's repair. A walk error no longer puts the decoder into
   discard, so the walk recovers at the first sync after the failing event
@@ -91,12 +92,36 @@ What this commit holds, from runs 013 and 014:
   ECO A routed clean in its first attempt. A flag clear of ECO A longer than
   180 um gets a second buffer, which the derivative's bank 7 needed for the
   slew limit.
-* The base top's detailed route ends with no marker. Its repair stage now
-  holds the clock wires fixed, as the ECO route does, routes again the nets
-  at markers as well as at a pin without access, and keeps two free sites
-  beside each new cell. The repair's route still ends with 8 markers that
-  no attempt clears, in a band just north of the pin edges of `u_slice2`
-  and `u_slice3` (run 014), so the base top has no repaired database yet.
+* The tops' repair and fix (run 015). Routed only where the repair had
+  changed them, the repair's new nets left 8 router markers beside clock
+  wires in a crowded band north of `u_slice2` and `u_slice3`, with the clock
+  wires held fixed or free. The repair now routes every net again, globally
+  and in detail, and both tops routed to no marker in one attempt. A new
+  fix stage then mends the slew misses that the new route moves (the base
+  top's `reg_wdata[4]` read 329.8 ps at SS against 320 in sign-off) with
+  buffers and resized cells as an ECO on the repaired database; the final
+  stage and ECO B start from its database.
+* The base top gives SIGNOFF PASS (30 checks; setup +10.6 ps at SS, hold
+  +0.5 ps at FF, 196.3 mW at TT with the slices), and every own check
+  passes on it: flat timing over both levels in both modes and three
+  corners (worst setup +10.6 ps, hold +0.5 ps), scan shift, X propagation,
+  SLVT share (8.3% at the top, 10.3% flat) and the channels.
+* The derivative's top gives SIGNOFF PASS (29 checks, recorded with
+  `--record`; setup +1.7 ps, hold +3.0 ps, 242.3 mW). Its first run failed
+  only the record check, since setup and wire length had moved from run
+  011's figures (+33.1 ps, 373,241 um). Its flat timing reads worst setup
+  +12.0 ps and hold +3.0 ps; its scan, X-propagation, Vt and outline checks
+  were not finished in this run.
+* ECO B on the fixed base top: 103 cells added, none moved, the five gates
+  of the base stall rule swept (the `[frozen]` exceptions name them), no
+  router marker in 1,654 s. The ECO top gives SIGNOFF PASS (30 checks,
+  recorded; setup +11.1 ps, hold +0.5 ps, 103 of 724 cells).
+* Static IR drop at the top on the stated macro power (4.02 mW for each map
+  SRAM, 5.51 mW for the record FIFO's SRAM, the slices at their own runs'
+  power): the base top 1.431% on VDD and 1.287% on VSS, 1.771% and 1.678%
+  with the slice added (run 015, the fixed top's sign-off run and
+  scripts/ir_drop_sum.py); the ECO revision 1.773% and 1.679%, the
+  derivative 1.796% and 1.705%.
 
 Open and known weak points:
 
@@ -108,16 +133,22 @@ Open and known weak points:
   closer than the rule, but the script's count does not tell the kinds
   apart, and the two later attempts took 2,618 of the step's 4,078 s in
   the second base pass.
-* The tops of all four products are still to be made at this RTL: the
-  base top's repair leaves 8 router markers in front of the pins of
-  `u_slice2` and `u_slice3`, likely from the hold buffers set on the slices'
-  port nets there (not yet tried), the derivative's top is globally routed
-  and waits for its detailed route, and ECO B is to be made on both
-  repaired tops. ECO B's script takes the new reset register, so it cannot
-  be made on the databases of runs 010 to 012. The `[frozen]` exceptions
-  and ECO size limits of both ECO tops name the swept gates and cell counts
-  of those older tops, and are renewed with the first ECO B on the rebuilt
-  tops.
+* The derivative's ECO revision has no top at this RTL. Its ECO slice of
+  run 014 was made before 84f4b75's ECO files, so make starts ECO A again
+  (its key differs), and then ECO B, the ECO slice's and top's sign-off
+  runs and the ECO limit of the derivative's top (719, 1.5% of its repaired
+  47,968 cells; the configuration still says 710 from run 011) follow. Not
+  run in run 015.
+* The base top's hold at FF is +0.5 ps at sign-off (a scan input in the
+  decoder), and the derivative top's setup at SS +1.7 ps (the record
+  output's spare data through the FIFO SRAM's typical-only view). Both
+  pass, with little left.
+* The own checks of the ECO revision (`make own-eco-checks`) were not run
+  on the new ECO top, and the derivative's scan, X-propagation, Vt and
+  outline checks were stopped unfinished to free memory.
+* The fix stage and ECO B route incrementally over the whole top: the
+  router's first two passes visit every tile, so each took 28 to 47
+  minutes for a handful of nets.
 * Two mechanisms of the disable rule, the clear kept for a walker that was
   stalled through it and the walker's room masked until that clear reaches
   it, cannot be reached from the ports, and mutants of them pass every bench
