@@ -1,5 +1,5 @@
 The tops' repair routed again in whole, and a fix stage for the slew it moves
-==========================================================================
+=============================================================================
 
 This run carries the base top and the derivative's top from their routed
 databases of run 014 (same RTL, same build folder) through the repair, a
