@@ -112,7 +112,10 @@ TOP_INSERTION := $(foreach corner,SS TT FF,$(TOP_VIEWS)/insertion_$(corner).txt)
 
 insertion_openroad = $(call run_logged,VIEW_CORNER=$(1) SLICE_DB=$(SLICE_VIEW_DB) SLICE_SPEF=$(SLICE_VIEW_SPEF) BUILD_DIR=$(TOP) openroad -exit -no_init flow/top/slice_insertion.tcl,$(TOP_VIEWS)/insertion_$(1).log)
 
-$(TOP_INSERTION) &: $(TOP_VIEWS)/views.key flow/top/slice_insertion.tcl
+$(TOP_VIEWS)/insertion.key: $(TOP_VIEWS)/views.key flow/top/slice_insertion.tcl $(FLOW_COMMON) flow/top/settings.tcl $(TOOLS) FORCE
+	$(stage_key)
+
+$(TOP_INSERTION) &: $(TOP_VIEWS)/insertion.key
 	$(call insertion_openroad,SS)
 	$(call insertion_openroad,TT)
 	$(call insertion_openroad,FF)
