@@ -142,8 +142,8 @@ Power
 The block's power pins are VDD and VSS on M9. Static IR drop inside the block
 is at most 3.0% per rail, measured from the M9 pins, of which 1.0% is in the
 slices and 2.0% in the top. Any drop in the chip's grid above the block comes
-on top of it. The block draws 193.8 mW at the top's workload at TT, the
-four slices included (run 008).
+on top of it. The block draws 196.3 mW at the top's workload at TT, the
+four slices included (run 015).
 
 Scan
 ----
@@ -350,11 +350,13 @@ the GDS are empty because the kit's SRAMs have no layout.
 Measured figures
 ----------------
 
-Figures of the routed databases. The base is the rebuild of 53da67b from a
-clean checkout (run 008, the same again in run 010), the ECO revision ECO A
-and ECO B as made in run 010 on it. Every level of both revisions gives SIGNOFF PASS
-with ``--release``. Timing is on extracted parasitics with 5% OCV, and each
-top is timed with its own revision's slice views.
+Figures of the routed databases at this RTL: the slices of run 014, the
+tops of run 015 (routed, repaired and fixed), ECO B on the base top of run
+015, and the derivative's ECO revision of run 016. Every level gives
+SIGNOFF PASS. Timing is on extracted parasitics with 5% OCV, and each top
+is timed with its own revision's slice views. Port skew is the worst over
+the corners. IR drop is on the specification's macro power, for the level alone
+and, at the top, with its slice's drop added (scripts/ir_drop_sum.py).
 
 .. list-table::
    :header-rows: 1
@@ -365,48 +367,52 @@ top is timed with its own revision's slice views.
      - ``tre_slice``, ECO
      - ``tre_top``, ECO
    * - cells in the final netlist
-     - 24,335
-     - 47,705
-     - 24,591
-     - 47,802
+     - 24,337
+     - 48,286
+     - 24,599
+     - 48,384
    * - worst setup slack, SS
-     - +62.3 ps
-     - +22.0 ps
-     - +4.3 ps
-     - +22.6 ps
+     - +50.7 ps
+     - +10.6 ps
+     - +10.8 ps
+     - +11.1 ps
    * - worst hold slack, FF
-     - +10.7 ps
-     - +8.3 ps
-     - +10.9 ps
-     - +8.3 ps
+     - +9.5 ps
+     - +0.5 ps
+     - +9.6 ps
+     - +0.5 ps
    * - clock insertion, mean at SS / TT / FF
-     - 237.1 / 177.4 / 143.2 ps
-     - 564.3 / 424.2 / 343.6 ps
+     - 233.9 / 174.7 / 140.9 ps
+     - 583.7 / 439.1 / 355.6 ps
      - as the base
      - as the base
-   * - port skew, SS
-     - 9.6 ps
-     - 21.6 ps
-     - 9.8 ps
-     - 21.5 ps
+   * - port skew
+     - 10.2 ps
+     - 36.3 ps
+     - 10.3 ps
+     - 36.3 ps
    * - static IR drop, worst rail
      - 0.39%
      - 1.43%
      - 0.39%
      - 1.43%
+   * - static IR drop, both levels added
+     - none
+     - 1.77%
+     - none
+     - 1.77%
    * - power, TT
      - 40.8 mW (``+test=drains``)
-     - 193.8 mW (``+test=workload``, the four slices included)
+     - 196.3 mW (``+test=workload``, the four slices included)
      - 40.8 mW (``+test=drains``)
-     - 194.0 mW (``+test=workload``, the four slices included)
+     - 196.5 mW (``+test=workload``, the four slices included)
    * - walk rate of the contended-slice case (``+test=credits``)
      - none, the slice has no walker
      - 0.9719 blocks a cycle
      - none
      - 1.0000 blocks a cycle
 
-The derivative's figures, from its routed databases (run 011), both levels
-SIGNOFF PASS with ``--release``:
+The derivative and its ECO revision:
 
 .. list-table::
    :header-rows: 1
@@ -414,28 +420,51 @@ SIGNOFF PASS with ``--release``:
    * - Figure
      - ``tre_slice``, derivative
      - ``tre_top``, derivative
+     - ``tre_slice``, derivative's ECO
+     - ``tre_top``, derivative's ECO
    * - cells in the final netlist
-     - 30,732
-     - 47,363
+     - 30,717
+     - 47,972
+     - 31,082
+     - 48,070
    * - worst setup slack, SS
-     - +80.8 ps
-     - +33.1 ps
+     - +75.0 ps
+     - +1.7 ps
+     - +45.2 ps
+     - +1.9 ps
    * - worst hold slack, FF
-     - +5.1 ps
-     - +9.3 ps
-   * - clock insertion, mean at SS
-     - 247.4 ps
-     - 579.3 ps
-   * - port skew, SS
-     - 13.0 ps
-     - 9.7 ps
+     - +7.3 ps
+     - +3.0 ps
+     - +7.3 ps
+     - +3.0 ps
+   * - clock insertion, mean at SS / TT / FF
+     - 245.5 / 185.3 / 150.9 ps
+     - 568.3 / 427.3 / 346.3 ps
+     - 245.4 / 185.2 / 150.8 ps
+     - 568.3 / 427.3 / 346.3 ps
+   * - port skew
+     - 12.8 ps
+     - 15.5 ps
+     - 12.8 ps
+     - 15.5 ps
    * - static IR drop, worst rail
      - 0.37%
-     - 1.43%
+     - 1.44%
+     - 0.37%
+     - 1.44%
+   * - static IR drop, both levels added
+     - none
+     - 1.80%
+     - none
+     - 1.80%
    * - power, TT
      - 52.3 mW (``+test=drains``)
-     - 240.0 mW (``+test=workload``, the four slices included)
+     - 242.3 mW (``+test=workload``, the four slices included)
+     - 52.4 mW (``+test=drains``)
+     - 242.6 mW (``+test=workload``, the four slices included)
    * - walk rate of the contended-slice case (``+test=credits``)
      - none, the slice has no walker
      - 0.9860 blocks a cycle
+     - none
+     - 1.0000 blocks a cycle
 

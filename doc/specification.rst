@@ -58,9 +58,10 @@ the setting that brings the engine nearest 131,000 placed instances (run
 record "Trial synthesis and the choice of BANKS"). The planned sizes above are
 the routed databases' cells without taps, fill, SRAMs and slices
 (scripts/cell_count.tcl): the slice 24,343 in run 013 and the repaired top
-48,285 in run 015, and they are the sizes that the ECO limits count from. The size ceilings in the sign-off limits (56,000 cells for the slice
-and 38,000 for the top, each allowed 1.5 times at synthesis) are twice each
-level's first estimate, and both levels synthesize well inside them.
+48,285 in run 015, and they are the sizes that the ECO limits count from. The
+size ceilings in the sign-off limits (56,000 cells for the slice and 38,000
+for the top, each allowed 1.5 times at synthesis) are twice each level's first
+estimate, and both levels synthesize well inside them.
 
 .. list-table::
    :header-rows: 1
@@ -1159,8 +1160,8 @@ twice the growth of one slice, to 362.88 x 406.08 um (the plan estimated about 3
 notch is its northeast quarter.
 
 The planned sizes are counted as the base's, as routed cells without taps and
-fill (Design review, DV-4). The routed figures come from the derivative's
-first routed databases.
+fill (Design review, DV-4). The slice's figure comes from its first routed
+database (run 011), the top's from the repaired top (run 015).
 
 .. list-table::
    :header-rows: 1
@@ -1175,11 +1176,11 @@ first routed databases.
      - 8 x ``fakeregfile_128x64``
    * - ``tre_top``
      - about 48,000 of its own
-     - 47,363
+     - 47,972
      - 2 x ``fakeram7_2048x39``, 1 x ``fakeregfile_128x64``
    * - engine
      - about 160,000
-     - 170,291 (4 x 30,732 + 47,363)
+     - 170,900 (4 x 30,732 + 47,972)
      - 4 x 8 + 3 (35)
 
 Derivative's ECO revision
@@ -1210,7 +1211,7 @@ count, so both ECO revisions share them.
      - ``design_b8_eco.json``
      - ``signoff/tre_top_b8_eco.toml``
      - the repaired derivative top
-     - 710 (1.5% of 47,363)
+     - 719 (1.5% of 47,972)
 
 Both configurations include the derivative's limits unchanged. Make writes
 the sources in build/b8/eco/src: rtl/, tb/ and models/ copied, the

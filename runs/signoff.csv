@@ -107,3 +107,23 @@ tre_top_b8,setup_slack_ns,0.001714
 tre_top_b8,synth_cells,44829
 tre_top_b8,timed_endpoints,32918
 tre_top_b8,wire_length_um,383186
+tre_top_b8-eco,bench_blocks_per_cycle,1
+tre_top_b8-eco,bench_contention_blocks_per_cycle,1
+tre_top_b8-eco,bench_cycles,91514
+tre_top_b8-eco,bench_held_blocks_per_cycle,0.9883
+tre_top_b8-eco,bench_steady_end_ns,39454.7
+tre_top_b8-eco,bench_steady_start_ns,35384.7
+tre_top_b8-eco,cell_area_um2,6722.5
+tre_top_b8-eco,core_area_um2,145702
+tre_top_b8-eco,die_area_um2,147358
+tre_top_b8-eco,eco_cells,103
+tre_top_b8-eco,excepted_endpoints,348
+tre_top_b8-eco,exceptions,7
+tre_top_b8-eco,hold_slack_ns,0.00301
+tre_top_b8-eco,max_delays_ns,1
+tre_top_b8-eco,period_ns,1
+tre_top_b8-eco,power_mw,242.556
+tre_top_b8-eco,setup_slack_ns,0.001914
+tre_top_b8-eco,synth_cells,44487
+tre_top_b8-eco,timed_endpoints,32982
+tre_top_b8-eco,wire_length_um,384556

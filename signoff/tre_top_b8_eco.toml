@@ -18,14 +18,15 @@ macro_mw.fakeram7_2048x39 = 1.2
 [frozen]
 start = "build/b8/tre_top/fix.odb"
 keep = ["ports", "placement", "clock_tree", "outline", "pins"]
-except = ["_76136_", "_76137_", "_76138_"]
+except = ["_77282_", "_77283_", "_77284_", "_77285_", "_77286_"]
 reason = "the gates of the base stall rule, which drove only the stall register's input, are taken out once the new rule drives it"
 
-# at most 1.5% of the routed derivative top's 47,363 cells added or moved
+# at most 1.5% of the repaired derivative top's 47,972 cells (run 015, without
+# taps, SRAMs and slices, scripts/cell_count.tcl) added or moved
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 710
+max = 719
 
 [[mode]]
 name = "func"
