@@ -410,3 +410,23 @@ hold figures are before any hold repair.
      - none
      - 0 router markers after the first attempt
      - 103 of 724 added and moved
+   * - Derivative's ECO B on the fixed top (016)
+     - 1fa3961
+     - ``tre_top`` at 8 banks, ECO revision
+     - sign-off, SIGNOFF PASS (30 checks, recorded); own checks pass
+     - +1.9
+     - 0
+     - +3.0
+     - none
+     - 0 router markers after the first attempt
+     - 103 of 719 added and moved
+   * - Release pass of the base, first part (016)
+     - 1fa3961
+     - ``tre_slice``, ``tre_top``
+     - top repair; the slice SIGNOFF PASS (28 checks, twice); the top's first route stopped by the out-of-memory killer
+     - +50.7 (slice)
+     - 0
+     - +9.5 (slice)
+     - 0
+     - 0 router markers (top route and repair)
+     - the same databases as the working build, byte for byte, through the top's repair

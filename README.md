@@ -32,34 +32,32 @@ extracted parasitics of the routed databases. Every figure that crosses an
 SRAM rests on its typical-only view with a 10% derate and is an estimate.
 
 This commit's top RTL carries the front end's repair (run 013), which
-changes the top of every product, so every level is being laid out again.
-The table gives the figures of runs 013 to 015 where a level has been
-rebuilt at this RTL. Where it has not, it says so and gives the last figure, from a
-database made before the repair (runs 008 to 012), which is not the current
-design.
+changes the top of every product. Every level of the four products has
+been laid out again at this RTL, and the table gives the figures of those
+databases (runs 013 to 016).
 
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
 | Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +10.8 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +75.0 ps, TNS 0 | setup +45.2 ps, TNS 0 | 014 |
-| Core clock, top | 1.0 GHz at SS | setup +10.6 ps, TNS 0 | setup +11.1 ps, TNS 0 | setup +1.7 ps, TNS 0 | not yet made (run 012) | 015 |
-| Hold at FF | no violation | slice +9.5 ps, top +0.5 ps | slice +9.6 ps, top +0.5 ps | slice +7.3 ps, top +3.0 ps | slice +7.3 ps, top not yet made | 014, 015 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +10.6 ps, hold +0.5 ps (six modes and corners) | not yet run | worst setup +12.0 ps, hold +3.0 ps | not yet run | 015, `make own-checks` and its ECO and `b8-` forms |
+| Core clock, top | 1.0 GHz at SS | setup +10.6 ps, TNS 0 | setup +11.1 ps, TNS 0 | setup +1.7 ps, TNS 0 | setup +1.9 ps, TNS 0 | 015, 016 |
+| Hold at FF | no violation | slice +9.5 ps, top +0.5 ps | slice +9.6 ps, top +0.5 ps | slice +7.3 ps, top +3.0 ps | slice +7.3 ps, top +3.0 ps | 014 to 016 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +10.6 ps, hold +0.5 ps (six modes and corners) | worst setup +10.9 ps, hold +0.5 ps | worst setup +12.0 ps, hold +3.0 ps | worst setup +11.1 ps, hold +3.0 ps | 015, 016, `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
 | Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 724 (none moved) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top not yet made | 014, 015 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, and no ECO-routed shape closer to a clock wire than its rule (0 of 21,055 shapes); top: no marker after the first attempt, none in sign-off's router check, own clock-spacing check not yet run |  | slice: no marker after the route's first attempt, none in sign-off's router check; top not yet made | 014, 015 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) |  | slice proved (`equiv`, `rtl`, `frozen` pass); top not yet made | 014, 015 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,634 cells flat (top 48,286 after the fix, slice 24,337), taps and fill left out | not yet counted | slice 30,725, top 47,972 after the fix | not yet counted | 015 |
+| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 724 (none moved) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top 103 of 719 (none moved) | 014 to 016 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, 0 of 21,055 ECO-routed shapes closer to a clock wire than its rule; top: no marker after the first attempt, none in sign-off's router check, 0 of 8,395 shapes | | slice and top: no marker after the route's first attempt, none in sign-off's router check; 0 of 23,749 (slice) and 8,532 (top) ECO-routed shapes closer to a clock wire than its rule | 014 to 016 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) | 014 to 016 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,634 cells flat (top 48,286 after the fix, slice 24,337), taps and fill left out | 146,780 cells flat | 170,840 cells flat (top 47,972, slice 30,717) | 172,398 cells flat | 015, 016 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
-| SLVT share | at most 35% | top 8.3%, slice 11.3%, whole 10.3% | not yet counted | not yet counted (run 011: whole 12.3%) | not yet counted | 015, own checks |
-| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both 1.77% | top 1.43%, both 1.77% | slice 0.37%, top 1.44%, both 1.80% | not yet analysed | 015 |
-| Power, TT |  | slice 40.8 mW, top 196.3 mW with the slices | slice 40.8 mW, top 196.5 mW | slice 52.3 mW, top 242.3 mW | slice 52.4 mW | 014, 015 |
-| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | not run | top 100% and 99.8%, slice 100% and 100% | not run | `make ci`, 013 |
-| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | not run | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | not run | `make ci`, 013 |
-| Sign-off | SIGNOFF PASS at every level | slice (29 checks) and top (30) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | slice (29) and top (29) SIGNOFF PASS | slice SIGNOFF PASS (30 checks); top not yet made | 014, 015 |
+| SLVT share | at most 35% | top 8.3%, slice 11.3%, whole 10.3% | top 8.5%, slice 11.8%, whole 10.7% | top 6.3%, slice 14.7%, whole 12.3% | top 6.5%, slice 15.2%, whole 12.8% | 015, 016, own checks |
+| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both 1.77% | top 1.43%, both 1.77% | slice 0.37%, top 1.44%, both 1.80% | top 1.44%, both 1.80% | 015, 016 |
+| Power, TT |  | slice 40.8 mW, top 196.3 mW with the slices | slice 40.8 mW, top 196.5 mW | slice 52.3 mW, top 242.3 mW | slice 52.4 mW, top 242.6 mW | 014 to 016 |
+| Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | the same | top 100% and 99.8%, slice 100% and 100% | the same | `make ci`, sign-off runs of 014 to 016 |
+| Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | `make ci`, sign-off runs of 014 to 016 |
+| Sign-off | SIGNOFF PASS at every level | slice (29 checks) and top (30) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | slice (29) and top (29) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | 014 to 016 |
 
 ## Status
 
@@ -72,7 +70,7 @@ checkout with an empty build folder gave SIGNOFF PASS on all eight
 configurations, with signoff/pending empty and every own check passing. That
 has not been made yet.
 
-What this commit holds, from runs 013 to 015:
+What this commit holds, from runs 013 to 016:
 
 * The front end's repair. A walk error no longer puts the decoder into
   discard, so the walk recovers at the first sync after the failing event
@@ -116,12 +114,24 @@ What this commit holds, from runs 013 to 015:
   of the base stall rule swept (the `[frozen]` exceptions name them), no
   router marker in 1,654 s. The ECO top gives SIGNOFF PASS (30 checks,
   recorded; setup +11.1 ps, hold +0.5 ps, 103 of 724 cells).
+* The derivative's ECO revision (run 016). ECO A on the derivative's
+  slice wrote the same database as in run 014, whose sign-off stands
+  (SIGNOFF PASS, 30 checks). ECO B on the fixed derivative top added 103
+  cells, moved none, swept the five gates of the base stall rule and routed
+  to no marker in its first attempt. The ECO top gives SIGNOFF PASS (30
+  checks, recorded; setup +1.9 ps, hold +3.0 ps, 242.6 mW, 103 of 719
+  cells).
+* Every own check passes on the base ECO revision, the derivative and the
+  derivative's ECO revision (run 016): flat timing in six modes and
+  corners, scan shift, X propagation, SLVT share, channels and, on the ECO
+  levels, clock spacing.
 * Static IR drop at the top on the stated macro power (4.02 mW for each map
   SRAM, 5.51 mW for the record FIFO's SRAM, the slices at their own runs'
   power): the base top 1.431% on VDD and 1.287% on VSS, 1.771% and 1.678%
   with the slice added (run 015, the fixed top's sign-off run and
   scripts/ir_drop_sum.py); the ECO revision 1.773% and 1.679%, the
-  derivative 1.796% and 1.705%.
+  derivative 1.796% and 1.705%, the derivative's ECO revision 1.797% and 1.707%
+  (run 016).
 
 Open and known weak points:
 
@@ -133,19 +143,10 @@ Open and known weak points:
   closer than the rule, but the script's count does not tell the kinds
   apart, and the two later attempts took 2,618 of the step's 4,078 s in
   the second base pass.
-* The derivative's ECO revision has no top at this RTL. Its ECO slice of
-  run 014 was made before 84f4b75's ECO files, so make starts ECO A again
-  (its key differs), and then ECO B, the ECO slice's and top's sign-off
-  runs and the ECO limit of the derivative's top (719, 1.5% of its repaired
-  47,968 cells; the configuration still says 710 from run 011) follow. Not
-  run in run 015.
 * The base top's hold at FF is +0.5 ps at sign-off (a scan input in the
-  decoder), and the derivative top's setup at SS +1.7 ps (the record
-  output's spare data through the FIFO SRAM's typical-only view). Both
-  pass, with little left.
-* The own checks of the ECO revision (`make own-eco-checks`) were not run
-  on the new ECO top, and the derivative's scan, X-propagation, Vt and
-  outline checks were stopped unfinished to free memory.
+  decoder), and the derivative top's setup at SS +1.7 ps (+1.9 ps in its
+  ECO revision; the record output's spare data through the FIFO SRAM's
+  typical-only view). Both pass, with little left.
 * The fix stage and ECO B route incrementally over the whole top: the
   router's first two passes visit every tile, so each took 28 to 47
   minutes for a handful of nets.
@@ -163,6 +164,11 @@ Open and known weak points:
   test chain), and the ECO bench's one-block-a-cycle check on that case has
   a thin margin (doc/verification.rst). The held-slice walk checks a bound
   and does not tell the two stall rules apart at either bank count.
+* No release pass from a clean checkout has ended at this RTL. The base
+  pass of run 016 rebuilt the slice (SIGNOFF PASS) and the top through its
+  repair with databases equal byte for byte to the working build's, after
+  its first top route had been stopped by the out-of-memory killer while
+  other work ran beside it. A pass needs the machine to itself.
 * Each pass takes about five hours, and the tops' detailed routes, repairs
   and ECO B routes run one at a time under a lock (23 to 25 GB each), so the
   two passes do not both end in one session. Only one make may work in a
