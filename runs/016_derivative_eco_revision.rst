@@ -95,8 +95,9 @@ Own checks
      - pass (outline is shared with the derivative)
 
 The clock-spacing check found no ECO-routed shape closer to a clock wire
-than its rule on either base ECO level (0 of 21,055 shapes in the slice,
-0 of 8,395 in the top). Excerpts are in runs/excerpts/016_own_*.txt.
+than its rule on any ECO level: 0 of 21,055 shapes in the base ECO slice
+and 0 of 8,395 in its top, 0 of 23,749 in the derivative's ECO slice and 0
+of 8,532 in its top. Excerpts are in runs/excerpts/016_own_*.txt.
 
 Release pass
 ------------
