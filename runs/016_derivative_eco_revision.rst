@@ -6,9 +6,9 @@ databases of run 015 and signs it off, and runs the own checks that run
 015 left out. Stages were run by ``make b8-eco-top-gds``, the checks by
 ``make own-eco-checks``, ``make b8-own-checks`` and
 ``make b8-own-eco-checks``, and ``signoff run`` by hand, at eight threads
-for the ECO B route and four for the sign-off run. A release pass
-(``make signoff``) from a clean checkout ran beside them and is reported
-at the end.
+for the ECO B route and four for the sign-off run. A release pass of
+the base (``make signoff``) from a clean checkout ran beside them and is
+reported at the end.
 
 ECO A on the derivative's slice
 -------------------------------
@@ -116,18 +116,63 @@ with ECO A held back while memory was short.
 
 The restarted pass rebuilt the same databases as the working build: the
 SHA-256 of the slice's final database and of the top's global-route,
-detailed-route and repair databases equal those in the working build
+detailed-route, repair, fix and final databases equal those in the working build
 folder, so the stages repeat exactly at their fixed thread counts. The
 top's detailed route took 1,925 s and the repair 1,958 s. The slice's
 second sign-off run gave SIGNOFF PASS again (685 s).
 
-The pass had reached the top's fix stage when this record was written,
-and its end is not part of this run. The derivative ECO work had already
-been signed off by then, so nothing of it rests on the pass.
+The pass then ran to its end: ``make signoff: every step passed``, 13,796 s
+at ``-j3`` for the second invocation (runs/excerpts/016_make_signoff_release.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Power, TT (mW)
+     - Sign-off
+   * - ``tre_slice``
+     - +50.7
+     - +9.5
+     - 40.8
+     - SIGNOFF PASS, 28 checks (846 s, and 685 s in the second invocation)
+   * - ``tre_top``
+     - +10.6
+     - +0.5
+     - 196.3
+     - SIGNOFF PASS, 29 checks (2,939 s)
+   * - ``tre_slice_eco``
+     - +10.8
+     - +9.6
+     - 40.8
+     - SIGNOFF PASS, 29 checks, 274 cells (890 s)
+   * - ``tre_top_eco``
+     - +11.1
+     - +0.5
+     - 196.5
+     - SIGNOFF PASS, 30 checks, record check passed, 103 cells (3,360 s)
+
+Every own check passed in the pass: flat timing of both revisions (worst
+setup +10.6 and +10.9 ps, hold +0.5 ps), scan shift and X propagation on
+all four levels, SLVT share, the outline, IR drop of both levels (1.771%
+and 1.773% on VDD) and clock spacing. The figures equal those of the
+working build. The top's fix took 2,667 s and ECO B 1,189 s. ECO A took
+7,827 s, about an hour of it held back by the guard, and again left 256
+markers after its three attempts. Its markers fell pass by pass exactly as in
+the working build, and its figures and report are the same, but its routed
+database differs in bytes from the working build's, and so do ECO B's
+databases after it. The cause was not looked for.
+
+The pass's runs marked the lock check not applicable, because the clone lay
+outside the workspace that holds the locked limits, so they did not compare
+signoff/ with the lock. The working checkout's runs of the same
+configurations passed that check. This is one pass of the base product and
+its ECO revision, in two invocations of ``make signoff`` in one build
+folder. The derivative's pass was not made, so the release is not complete.
 
 Not run
 -------
 
 The derivative's release pass (``make signoff-b8``) was not started, since
-both passes do not end in one session. The base pass's status is given
-above.
+both passes do not end in one session.

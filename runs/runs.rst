@@ -420,13 +420,13 @@ hold figures are before any hold repair.
      - none
      - 0 router markers after the first attempt
      - 103 of 719 added and moved
-   * - Release pass of the base, first part (016)
+   * - Release pass of the base and its ECO revision (016)
      - 1fa3961
      - ``tre_slice``, ``tre_top``
-     - top repair; the slice SIGNOFF PASS (28 checks, twice); the top's first route stopped by the out-of-memory killer
-     - +50.7 (slice)
+     - ``make signoff``: every step passed, SIGNOFF PASS on all four configurations (13,796 s after a restart, since the first top route was stopped by the out-of-memory killer)
+     - +10.6 (top), +50.7 (slice)
      - 0
-     - +9.5 (slice)
+     - +0.5 (top), +9.5 (slice)
      - 0
      - 0 router markers (top route and repair)
-     - the same databases as the working build, byte for byte, through the top's repair
+     - the base databases the same as the working build's, byte for byte; ECO A's not

@@ -67,8 +67,9 @@ the RTL before the front end's repair. Release 1.2 is the commit whose README
 says that one `make signoff` (the base and its ECO revision) and one
 `make signoff-b8` (the derivative and its ECO revision) from a clean
 checkout with an empty build folder gave SIGNOFF PASS on all eight
-configurations, with signoff/pending empty and every own check passing. That
-has not been made yet.
+configurations, with signoff/pending empty and every own check passing. The
+base's pass has been made at this commit's RTL (run 016), and the
+derivative's has not.
 
 What this commit holds, from runs 013 to 016:
 
@@ -164,11 +165,17 @@ Open and known weak points:
   test chain), and the ECO bench's one-block-a-cycle check on that case has
   a thin margin (doc/verification.rst). The held-slice walk checks a bound
   and does not tell the two stall rules apart at either bank count.
-* No release pass from a clean checkout has ended at this RTL. The base
-  pass of run 016 rebuilt the slice (SIGNOFF PASS) and the top through its
-  repair with databases equal byte for byte to the working build's, after
-  its first top route had been stopped by the out-of-memory killer while
-  other work ran beside it. A pass needs the machine to itself.
+* Of the two release passes, only the base's has been made at this RTL
+  (run 016, at 1fa3961 from a clean clone with an empty build folder):
+  `make signoff` ended with every step passed and SIGNOFF PASS on all four
+  configurations. Its first top route was stopped by the out-of-memory
+  killer while other work ran beside it, so the figures come from a
+  second invocation in the same folder. The clone lay outside the
+  workspace that holds the locked limits, so its runs marked the lock
+  check not applicable. The base databases equal the working build's byte
+  for byte, but ECO A's database does not, although its markers, report
+  and figures do. `make signoff-b8` has not been run at this RTL. A pass
+  needs the machine to itself.
 * Each pass takes about five hours, and the tops' detailed routes, repairs
   and ECO B routes run one at a time under a lock (23 to 25 GB each), so the
   two passes do not both end in one session. Only one make may work in a
