@@ -458,7 +458,9 @@ proc eco_finish {{chains 1}} {
     }
   }
 
-  set build_dir $::env(BUILD_DIR)
+  # the report, route logs and marker list go to ECO_DIR where one is
+  # given, so that a later round in the same build folder keeps them apart
+  set build_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $::env(BUILD_DIR)}]
   set handle [open $build_dir/eco_report.txt w]
   puts $handle "cells added [llength $added] (spares used [llength $::eco_spares] and flops renamed [dict size $::eco_renamed], not counted)"
   puts $handle "cells moved [llength $moved]"

@@ -152,12 +152,20 @@ eco-views: $(ECO_VIEW_FILES) $(ECO_INSERTION)
 $(ECO_TOP)/eco.key: $(TOP)/fix.odb eco/eco_b.tcl $(ECO_COMMON) $(ECO_TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
-# ECO B's database takes the name that the top's final stage reads
-$(ECO_TOP)/fix.odb: $(ECO_TOP)/eco.key
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.key
 	@rm -f $@
 	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(ECO_TOP) ECO_BASE=$(TOP)/fix.odb ECO_OUT=$@ openroad -exit -no_init eco/eco_b.tcl,$(ECO_TOP)/eco.log)
 	@cp $(TOP)/scan_chains.txt $(ECO_TOP)/scan_chains.txt
 	@head -n 7 $(ECO_TOP)/eco_report.txt
+
+# the fix's rounds on ECO B's database, timed with the ECO slice's views,
+# whose register-data inputs carry ECO A's new loads. The result takes the
+# name that the top's final stage reads.
+$(ECO_TOP)/fix.key: $(ECO_TOP)/eco.odb $(FIX_SCRIPTS) $(ECO_TOP_LATE) $(TOOLS) FORCE
+	$(stage_key)
+
+$(ECO_TOP)/fix.odb: $(ECO_TOP)/fix.key
+	$(call fix_rounds,$(ECO_TOP),$(ECO_TOP)/eco.odb,$@,$(ECO_TOP)/fix)
 
 eco_report_openroad = $(call run_logged,SIGNOFF_MODE=$(1) REPORT_CORNER=$(2) BUILD_DIR=$(ECO_TOP) openroad -exit -no_init flow/top/final_report.tcl,$(ECO_TOP)/final_report_$(1)_$(2).log)
 

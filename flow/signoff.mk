@@ -187,5 +187,5 @@ own-eco-clock-spacing-slice: $(ECO_SLICE)/final.odb scripts/eco_clock_spacing.tc
 
 own-eco-clock-spacing-top: $(ECO_TOP)/final.odb scripts/eco_clock_spacing.tcl flow/wire_rects.tcl
 	@mkdir -p $(OWN_ECO)/clock_spacing
-	$(call run_logged,ECO_DB=$(ECO_TOP)/final.odb ECO_REPORT=$(ECO_TOP)/eco_report.txt openroad -exit -no_init scripts/eco_clock_spacing.tcl,$(OWN_ECO)/clock_spacing/tre_top.log)
+	$(call run_logged,ECO_DB=$(ECO_TOP)/final.odb ECO_REPORT="$(ECO_TOP)/eco_report.txt $$(ls $(ECO_TOP)/fix/round_*/eco_report.txt 2>/dev/null)" openroad -exit -no_init scripts/eco_clock_spacing.tcl,$(OWN_ECO)/clock_spacing/tre_top.log)
 	@grep "^clock spacing\|^closer" $(OWN_ECO)/clock_spacing/tre_top.log

@@ -179,16 +179,40 @@ $(TOP)/repair.odb: $(TOP)/repair.key
 
 top-repair: $(TOP)/repair.odb
 
-# slew and capacitance misses that the new route leaves, mended by buffers
-# as an ECO on the repaired database, on its own extracted parasitics
-$(TOP)/fix.key: $(TOP)/repair.odb flow/top/fix_extract.tcl flow/top/fix.tcl eco/eco_common.tcl flow/wire_rects.tcl $(TOP_LATE) $(TOOLS) FORCE
+# slew, capacitance and hold that the new route leaves, mended as an ECO
+# in rounds, each on the parasitics extracted from the database before it.
+# A round within the guard writes nothing, and the database that it read
+# becomes the result; a round outside it writes the next round's input.
+# $(1) build folder, $(2) routed database, $(3) result, $(4) work folder,
+# which keeps each round's ECO report, route logs and markers apart
+FIX_ROUNDS := 3
+define fix_rounds
+	@rm -rf $(3) $(4); mkdir -p $(4)
+	@base=$(2); \
+	for round in $$(seq 1 $$(( $(FIX_ROUNDS) + 1 ))); do \
+		start=$$(date +%s); mkdir -p $(4)/round_$$round; \
+		if ! BUILD_DIR=$(1) FIX_BASE=$$base FIX_SPEF=$(4)/round_$$round.spef \
+			openroad -exit -no_init flow/top/fix_extract.tcl > $(4)/extract_$$round.log 2>&1; then \
+			tail -40 $(4)/extract_$$round.log; echo "failed: $(4)/extract_$$round.log"; exit 1; fi; \
+		if ! flock $(ROUTE_LOCK) env BUILD_DIR=$(1) ECO_DIR=$(4)/round_$$round ECO_BASE=$$base ECO_OUT=$(4)/round_$$round.odb \
+			FIX_SPEF=$(4)/round_$$round.spef FIX_ROUND=$$round FIX_ROUNDS=$(FIX_ROUNDS) \
+			openroad -exit -no_init flow/top/fix.tcl > $(4)/round_$$round.log 2>&1; then \
+			tail -40 $(4)/round_$$round.log; echo "failed: $(4)/round_$$round.log"; exit 1; fi; \
+		grep "^fix:" $(4)/round_$$round.log; \
+		echo "fix round $$round: $$(( $$(date +%s) - start )) s" | tee -a $(1)/stage_times.txt; \
+		if [ ! -e $(4)/round_$$round.odb ]; then cp $$base $(3); exit 0; fi; \
+		base=$(4)/round_$$round.odb; \
+	done; \
+	echo "fix: no round ended within the guard"; exit 1
+endef
+
+FIX_SCRIPTS := flow/top/fix_extract.tcl flow/top/fix.tcl eco/eco_common.tcl flow/wire_rects.tcl
+
+$(TOP)/fix.key: $(TOP)/repair.odb $(FIX_SCRIPTS) $(TOP_LATE) $(TOOLS) FORCE
 	$(stage_key)
 
 $(TOP)/fix.odb: $(TOP)/fix.key
-	@rm -f $@
-	$(call top_openroad,flow/top/fix_extract.tcl,fix_extract)
-	$(call run_logged,flock $(ROUTE_LOCK) env BUILD_DIR=$(TOP) ECO_BASE=$(TOP)/repair.odb ECO_OUT=$@ openroad -exit -no_init flow/top/fix.tcl,$(TOP)/fix.log)
-	@grep "^fix:" $(TOP)/fix.log
+	$(call fix_rounds,$(TOP),$(TOP)/repair.odb,$@,$(TOP)/fix)
 
 top-fix: $(TOP)/fix.odb
 

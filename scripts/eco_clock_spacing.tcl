@@ -1,7 +1,8 @@
 # metal of the nets that an ECO routed closer to a clock wire than the clock
-# net's own rule allows: ECO_DB is the routed database, ECO_REPORT its
-# eco_report.txt. The clock metal is taken from the wire's paths under the
-# rule, so the tapered ends at the pins count at the default spacing.
+# net's own rule allows: ECO_DB is the routed database, ECO_REPORT the
+# eco_report.txt of each ECO round routed on it, separated by spaces. The
+# clock metal is taken from the wire's paths under the rule, so the tapered
+# ends at the pins count at the default spacing.
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -35,13 +36,15 @@ if {!$clock_shapes} {
 }
 
 set routed {}
-set handle [open $::env(ECO_REPORT)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(?:routed|rerouted) (\S+)$} $line -> name]} {
-    dict set routed $name 1
+foreach report $::env(ECO_REPORT) {
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(?:routed|rerouted) (\S+)$} $line -> name]} {
+      dict set routed $name 1
+    }
   }
+  close $handle
 }
-close $handle
 
 # every routed shape against the clock metal in its bins
 set checked 0

@@ -1,11 +1,19 @@
-# slew and capacitance misses of the repaired database, on its own
-# extracted parasitics, mended as an ECO: new buffers and resized cells are
-# legalized, every other cell keeps its place and its wires, and only the
-# nets of new, resized and moved cells are routed again. The repair stage
-# routes every net again after its repair, which moves wires that the
-# repair had judged: in run 015 one net across the slices' inputs
-# (reg_wdata[4], 79 fF from an INVx4) came out at 330 ps of slew at SS
-# against the limit of 320.
+# one round of the fix: slew, capacitance, setup and hold of a routed top,
+# judged on its own extracted parasitics, mended as an ECO. New buffers and
+# resized cells are legalized, every other cell keeps its place and its
+# wires, and only the nets of new, resized and moved cells are routed again.
+#
+# A round first holds the database against the guard below. Within it, the
+# round writes no database and the database read is the stage's result.
+# Outside it, the round mends to the wider repair margins and writes
+# ECO_OUT, and the next round extracts that database and judges it again.
+# A round past FIX_ROUNDS that still finds a miss stops the stage.
+#
+# The guard leaves room for what follows the fix and for the differences
+# between machines: routes of the same inputs come out a few ps of hold and
+# a few per cent of slew apart from one machine to the next. ECO A adds a
+# BUFx2 to the slice's register-data inputs reg_wdata[2] to [5], which
+# loads the top's drivers of those nets more, and slows their edges.
 source flow/top/open_corners.tcl
 source eco/eco_common.tcl
 load_corners $timing_corners
@@ -19,14 +27,82 @@ read_constraints $sdc_file
 set_routing_layers -signal [join $top_signal_layers -] -clock [join $clock_route_layers -]
 set block [ord::get_db_block]
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/fix_routed.spef
+  read_spef -corner $corner $::env(FIX_SPEF)
 }
+set round $::env(FIX_ROUND)
+set rounds $::env(FIX_ROUNDS)
+
+# the guard: the worst slew and capacitance slack at least 10% of the limit
+# at that pin, and setup and hold at least 3 ps at every corner loaded
+set guard_slew_share 0.10
+set guard_cap_share 0.10
+set guard_setup_ps 3.0
+set guard_hold_ps 3.0
+
+# the repair margins, wider than the guard so that the round's own route of
+# the nets that it changes stays within it
+set fix_slew_margin 20
+set fix_cap_margin 20
+set fix_setup_margin_ps 6.0
+set fix_hold_margin_ps 6.0
+
+# slew and capacitance slack and limit at the worst pin are read in the
+# libraries' units (ps and fF), setup and hold in seconds. A check that cannot be read
+# stops the round.
+proc guard_misses {} {
+  set misses {}
+  set slack [sta::max_slew_check_slack]
+  set limit [sta::max_slew_check_limit]
+  if {![string is double -strict $slack] || ![string is double -strict $limit] || $limit <= 0} {
+    error "fix: no slew check could be read (slack '$slack', limit '$limit')"
+  }
+  set slew_share [expr {$slack / $limit}]
+  if {$slew_share < $::guard_slew_share} {
+    lappend misses [format "slew %.1f ps under its limit of %.1f ps, %.1f%%" $slack $limit [expr {100 * $slew_share}]]
+  }
+  set slack [sta::max_capacitance_check_slack]
+  set limit [sta::max_capacitance_check_limit]
+  if {![string is double -strict $slack] || ![string is double -strict $limit] || $limit <= 0} {
+    error "fix: no capacitance check could be read (slack '$slack', limit '$limit')"
+  }
+  set cap_share [expr {$slack / $limit}]
+  if {$cap_share < $::guard_cap_share} {
+    lappend misses [format "capacitance %.2f fF under its limit of %.2f fF, %.1f%%" $slack $limit [expr {100 * $cap_share}]]
+  }
+  foreach side {setup hold} min_max {max min} {
+    set slack [sta::worst_slack_cmd $min_max]
+    if {![string is double -strict $slack]} {
+      error "fix: no $side slack could be read ('$slack')"
+    }
+    set worst($side) [expr {1e12 * $slack}]
+    if {$worst($side) < [set ::guard_${side}_ps]} {
+      lappend misses [format "%s %.2f ps" $side $worst($side)]
+    }
+  }
+  puts [format "fix: round %d: slew %.1f%% under its limit, capacitance %.1f%%, setup %.2f ps, hold %.2f ps; guard %.0f%%, %.0f%%, %.1f ps, %.1f ps" \
+    $::round [expr {100 * $slew_share}] [expr {100 * $cap_share}] $worst(setup) $worst(hold) \
+    [expr {100 * $::guard_slew_share}] [expr {100 * $::guard_cap_share}] $::guard_setup_ps $::guard_hold_ps]
+  return $misses
+}
+
 report_check_types -max_slew -max_capacitance -violators
+set misses [guard_misses]
+if {![llength $misses]} {
+  puts "fix: round $round: within the guard, no database written"
+  exit 0
+}
+puts "fix: round $round: outside the guard: [join $misses {; }]"
+if {$round > $rounds} {
+  error "fix: still outside the guard after $rounds rounds: [join $misses {; }]"
+}
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
 
 eco_begin
-set fix_slew_margin 10
-set fix_cap_margin 10
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+if {[lsearch -glob $misses setup*] >= 0} {
+  repair_timing -setup -setup_margin $fix_setup_margin_ps -skip_pin_swap
+}
+repair_timing -hold -hold_margin $fix_hold_margin_ps -setup_margin $fix_setup_margin_ps -skip_pin_swap
 
 # the ECO's routine holds every old cell in place and reroutes only the
 # nets whose pins change, so a resized cell is taken as a new one, with
@@ -45,11 +121,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "fix: [llength $resized] cells resized: [join $resized { }]"
+puts "fix: round $round: [llength $resized] cells resized: [join $resized { }]"
+set_thread_count $route_threads
 eco_finish 0
 
 report_check_types -max_slew -max_capacitance -violators
-set handle [open $build_dir/eco_report.txt]
-puts "fix: [lindex [split [read $handle] \n] 0]"
+set handle [open $::env(ECO_DIR)/eco_report.txt]
+puts "fix: round $round: [lindex [split [read $handle] \n] 0]"
 close $handle
 fail "routing markers after the fix" [drt::detailed_route_num_drvs]
