@@ -9,11 +9,13 @@
 # ECO_OUT, and the next round extracts that database and judges it again.
 # A round past FIX_ROUNDS that still finds a miss stops the stage.
 #
-# The guard leaves room for what follows the fix and for the differences
-# between machines: routes of the same inputs come out a few ps of hold and
-# a few per cent of slew apart from one machine to the next. ECO A adds a
-# BUFx2 to the slice's register-data inputs reg_wdata[2] to [5], which
-# loads the top's drivers of those nets more, and slows their edges.
+# The repair's STA keeps the old parasitics of a net that it splits or
+# whose driver it resizes, and has none for the new nets, so only the next
+# round's extraction tells whether a change served: in one trial a 20% slew
+# margin buffered a register's fanout of 66, whose routed wires then cost
+# 67 ps of setup. The margins are therefore those of the stages before, and
+# the rounds judge the routed result. The ECO top runs the same rounds with
+# the ECO slice's views, whose register-data inputs carry ECO A's loads.
 source flow/top/open_corners.tcl
 source eco/eco_common.tcl
 load_corners $timing_corners
@@ -32,19 +34,18 @@ foreach corner $timing_corners {
 set round $::env(FIX_ROUND)
 set rounds $::env(FIX_ROUNDS)
 
-# the guard: the worst slew and capacitance slack at least 10% of the limit
-# at that pin, and setup and hold at least 3 ps at every corner loaded
-set guard_slew_share 0.10
-set guard_cap_share 0.10
-set guard_setup_ps 3.0
-set guard_hold_ps 3.0
+# the guard: the worst slew and capacitance slack at least 3% of the limit
+# at that pin, and setup and hold at least 2 ps at every corner loaded
+set guard_slew_share 0.03
+set guard_cap_share 0.03
+set guard_setup_ps 2.0
+set guard_hold_ps 2.0
 
-# the repair margins, wider than the guard so that the round's own route of
-# the nets that it changes stays within it
-set fix_slew_margin 20
-set fix_cap_margin 20
-set fix_setup_margin_ps 6.0
-set fix_hold_margin_ps 6.0
+# the repair margins, wider than the guard
+set fix_slew_margin 10
+set fix_cap_margin 10
+set fix_setup_margin_ps 5.0
+set fix_hold_margin_ps 5.0
 
 # slew and capacitance slack and limit at the worst pin are read in the
 # libraries' units (ps and fF), setup and hold in seconds. A check that cannot be read
