@@ -86,6 +86,63 @@ proc guard_misses {} {
   return $misses
 }
 
+# cell names: base function, drive, 'f' for the fast kind, Vt
+proc drive_of {name} {
+  if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $name -> base drive flag vt]} {
+    return {}
+  }
+  list $base [string map {p .} $drive] $flag $vt
+}
+
+# the next stronger cell of the same function, Vt and kind, or none
+proc stronger_cell {master} {
+  set own [drive_of $master]
+  if {![llength $own]} {
+    return {}
+  }
+  lassign $own base drive flag vt
+  set best {}
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    set other [drive_of $name]
+    if {![llength $other] || [lindex $other 0] ne $base || [lindex $other 2] ne $flag} continue
+    if {[get_property $cell dont_use]} continue
+    set strength [lindex $other 1]
+    if {$strength > $drive && (![llength $best] || $strength < [lindex $best 0])} {
+      set best [list $strength $name]
+    }
+  }
+  lindex $best 1
+}
+
+# drivers whose output edge is over the slew margin, as the extracted wires
+# give it: each takes the next stronger cell, where there is one.
+# repair_design counts these pins and, on split nets that keep their old
+# parasitics, can leave them as they were (the base top's _42363_, an INVx4
+# on reg_wdata[4], in this stage's first rounds).
+proc upsize_slow_drivers {margin limit} {
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound} continue
+      set cell [stronger_cell [[$inst getMaster] getName]]
+      puts [format "fix: %s/%s %.1f ps over %.1f ps, %s to %s" [$inst getName] [[$iterm getMTerm] getName] $slew $bound [[$inst getMaster] getName] [expr {$cell eq "" ? "none" : $cell}]]
+      if {$cell ne ""} {
+        replace_cell [sta::find_instance [$inst getName]] $cell
+        lappend resized [$inst getName]
+      }
+      break
+    }
+  }
+  return $resized
+}
+
 report_check_types -max_slew -max_capacitance -violators
 set misses [guard_misses]
 if {![llength $misses]} {
@@ -100,6 +157,8 @@ report_checks -path_delay min -fields {slew capacitance fanout} -digits 1
 
 eco_begin
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
+set upsized [upsize_slow_drivers $fix_slew_margin [sta::max_slew_check_limit]]
+puts "fix: round $round: [llength $upsized] slow drivers upsized"
 if {[lsearch -glob $misses setup*] >= 0} {
   repair_timing -setup -setup_margin $fix_setup_margin_ps -skip_pin_swap
 }
