@@ -350,9 +350,10 @@ the GDS are empty because the kit's SRAMs have no layout.
 Measured figures
 ----------------
 
-Figures of the routed databases at this RTL: the slices of run 014, the
-tops of run 015 (routed, repaired and fixed), ECO B on the base top of run
-015, and the derivative's ECO revision of run 016. Every level gives
+Figures of the routed databases at this RTL: the base and its ECO
+revision of run 017 (every level rebuilt, the tops routed, repaired and
+fixed in rounds), the derivative's slices of run 014, its top of run 015
+and its ECO revision of run 016. Every level gives
 SIGNOFF PASS. Timing is on extracted parasitics with 5% OCV, and each top
 is timed with its own revision's slice views. Port skew is the worst over
 the corners. IR drop is on the specification's macro power, for the level alone
@@ -368,29 +369,29 @@ and, at the top, with its slice's drop added (scripts/ir_drop_sum.py).
      - ``tre_top``, ECO
    * - cells in the final netlist
      - 24,337
-     - 48,286
+     - 48,290
      - 24,599
-     - 48,384
+     - 48,388
    * - worst setup slack, SS
-     - +50.7 ps
-     - +10.6 ps
-     - +10.8 ps
-     - +11.1 ps
+     - +52.3 ps
+     - +11.7 ps
+     - +8.1 ps
+     - +11.9 ps
    * - worst hold slack, FF
-     - +9.5 ps
-     - +0.5 ps
-     - +9.6 ps
-     - +0.5 ps
+     - +9.4 ps
+     - +5.1 ps
+     - +9.4 ps
+     - +5.1 ps
    * - clock insertion, mean at SS / TT / FF
-     - 233.9 / 174.7 / 140.9 ps
-     - 583.7 / 439.1 / 355.6 ps
+     - 233.8 / 174.6 / 140.8 ps
+     - 583.1 / 438.6 / 355.2 ps
      - as the base
      - as the base
    * - port skew
-     - 10.2 ps
-     - 36.3 ps
-     - 10.3 ps
-     - 36.3 ps
+     - 9.8 ps
+     - 36.8 ps
+     - 9.9 ps
+     - 36.8 ps
    * - static IR drop, worst rail
      - 0.39%
      - 1.43%

@@ -430,3 +430,33 @@ hold figures are before any hold repair.
      - 0
      - 0 router markers (top route and repair)
      - the base databases the same as the working build's, byte for byte; ECO A's not
+   * - Base top's fix in rounds, first form (017)
+     - 574774c
+     - ``tre_top``
+     - fix round 2: repair at 20% had buffered a fanout of 66, stopped
+     - -67.2 (two-corner session)
+     - not read
+     - +5.96
+     - 0
+     - 0 router markers
+     - 28 cells added by round 1
+   * - Base top's fix in rounds, second form (017)
+     - e49968d
+     - ``tre_top``
+     - fix round 2: ``_42363_/Y`` still at 324.9 ps of slew, stopped
+     - +3.10 (two-corner session)
+     - not read
+     - +5.11
+     - 0
+     - 0 router markers
+     - 5 cells added by round 1
+   * - Release pass of the base and its ECO revision, fix in rounds (017)
+     - cb59831
+     - ``tre_slice``, ``tre_top`` and their ECO revision
+     - ``make signoff``: every step passed, SIGNOFF PASS on all four configurations (7,659 s for the third invocation)
+     - +11.7 (top), +11.9 (ECO top), +52.3 (slice), +8.1 (ECO slice)
+     - 0
+     - +5.1 (both tops), +9.4 (both slices)
+     - 0
+     - 0 router markers (top route, repair, fix, ECO A and ECO B)
+     - top 48,290 cells, ECO top 48,388; worst slew 285.2 ps at SS

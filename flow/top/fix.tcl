@@ -11,11 +11,11 @@
 #
 # The repair's STA keeps the old parasitics of a net that it splits or
 # whose driver it resizes, and has none for the new nets, so only the next
-# round's extraction tells whether a change served: in one trial a 20% slew
-# margin buffered a register's fanout of 66, whose routed wires then cost
-# 67 ps of setup. The margins are therefore those of the stages before, and
-# the rounds judge the routed result. The ECO top runs the same rounds with
-# the ECO slice's views, whose register-data inputs carry ECO A's loads.
+# round's extraction tells whether a change served, and a wider margin only
+# changes more nets unseen. The margins are therefore those of the repair
+# stage, and the rounds judge the routed result. The ECO top runs the same
+# rounds with the ECO slice's views, whose register-data inputs carry ECO
+# A's loads.
 source flow/top/open_corners.tcl
 source eco/eco_common.tcl
 load_corners $timing_corners
@@ -117,9 +117,8 @@ proc stronger_cell {master} {
 
 # drivers whose output edge is over the slew margin, as the extracted wires
 # give it: each takes the next stronger cell, where there is one.
-# repair_design counts these pins and, on split nets that keep their old
-# parasitics, can leave them as they were (the base top's _42363_, an INVx4
-# on reg_wdata[4], in this stage's first rounds).
+# repair_design counts these pins but, where a net keeps its old
+# parasitics, can leave the driver as it was.
 proc upsize_slow_drivers {margin limit} {
   set bound [expr {$limit * (1.0 - $margin / 100.0)}]
   set resized {}

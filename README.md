@@ -9,9 +9,9 @@ pipelines, which the host drains over a 64-bit record stream. It is built in
 ASAP7 at 1.0 GHz in two levels: `tre_slice`, hardened once and placed four
 times, and `tre_top` on an L-shaped outline.
 
-![routed top](runs/pictures/015_tre_top.png)
+![routed top](runs/pictures/017_tre_top.png)
 
-The base top of run 015 at this RTL, routed, repaired and fixed, signal
+The base top of run 017 at this RTL, routed, repaired and fixed, signal
 metal only: the four slices (two upright in the north-west, two mirrored
 in the south-east), the two map SRAMs and the record FIFO's SRAM in the
 front end beside the notch, and the distributor's wide bus running north
@@ -34,30 +34,31 @@ SRAM rests on its typical-only view with a 10% derate and is an estimate.
 This commit's top RTL carries the front end's repair (run 013), which
 changes the top of every product. Every level of the four products has
 been laid out again at this RTL, and the table gives the figures of those
-databases (runs 013 to 016).
+databases: the base and its ECO revision from run 017, whose tops went
+through the fix in rounds, and the derivative from runs 014 to 016.
 
 | Target | Required | Base | ECO revision | Derivative | Derivative's ECO revision | Run |
 |---|---|---|---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS | setup +50.7 ps, TNS 0 | setup +10.8 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +75.0 ps, TNS 0 | setup +45.2 ps, TNS 0 | 014 |
-| Core clock, top | 1.0 GHz at SS | setup +10.6 ps, TNS 0 | setup +11.1 ps, TNS 0 | setup +1.7 ps, TNS 0 | setup +1.9 ps, TNS 0 | 015, 016 |
-| Hold at FF | no violation | slice +9.5 ps, top +0.5 ps | slice +9.6 ps, top +0.5 ps | slice +7.3 ps, top +3.0 ps | slice +7.3 ps, top +3.0 ps | 014 to 016 |
-| Flat timing, both levels | no violation in any mode or corner | worst setup +10.6 ps, hold +0.5 ps (six modes and corners) | worst setup +10.9 ps, hold +0.5 ps | worst setup +12.0 ps, hold +3.0 ps | worst setup +11.1 ps, hold +3.0 ps | 015, 016, `make own-checks` and its ECO and `b8-` forms |
+| Core clock, slice | 1.0 GHz at SS | setup +52.3 ps, TNS 0 | setup +8.1 ps, TNS 0 (a carry register off the add-and-forward loop) | setup +75.0 ps, TNS 0 | setup +45.2 ps, TNS 0 | 017, 014 |
+| Core clock, top | 1.0 GHz at SS | setup +11.7 ps, TNS 0 | setup +11.9 ps, TNS 0 | setup +1.7 ps, TNS 0 | setup +1.9 ps, TNS 0 | 017, 015, 016 |
+| Hold at FF | no violation | slice +9.4 ps, top +5.1 ps | slice +9.4 ps, top +5.1 ps | slice +7.3 ps, top +3.0 ps | slice +7.3 ps, top +3.0 ps | 014 to 017 |
+| Flat timing, both levels | no violation in any mode or corner | worst setup +11.7 ps, hold +5.1 ps (six modes and corners) | worst setup +8.2 ps, hold +4.9 ps | worst setup +12.0 ps, hold +3.0 ps | worst setup +11.1 ps, hold +3.0 ps | 017, 016, `make own-checks` and its ECO and `b8-` forms |
 | Throughput | one block per cycle | 1.0 (4,070 blocks in 4,070 cycles) | 1.0 | 1.0 | 1.0 | bench `+test=workload` |
 | ECO B's gain | the base stalls, the ECO revision does not | contended-slice walk 0.9719 blocks a cycle | 1.0000 | 0.9860 | 1.0000 | bench `+test=credits` |
 | Results against the reference model | exact | 12 top runs (15 tests) and 4 slice runs pass | 12 top runs and 4 slice runs pass | 12 top runs and 5 slice runs pass, drains of all 4,096 buckets | 12 top runs and 5 slice runs pass, each of the eight carry flags read and cleared alone | `make ci` |
-| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 724 (none moved) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top 103 of 719 (none moved) | 014 to 016 |
-| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice: no marker in sign-off's router check, 0 of 21,055 ECO-routed shapes closer to a clock wire than its rule; top: no marker after the first attempt, none in sign-off's router check, 0 of 8,395 shapes | | slice and top: no marker after the route's first attempt, none in sign-off's router check; 0 of 23,749 (slice) and 8,532 (top) ECO-routed shapes closer to a clock wire than its rule | 014 to 016 |
-| ECO equivalence | routed netlist equal to the patched RTL |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) | 014 to 016 |
-| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,634 cells flat (top 48,286 after the fix, slice 24,337), taps and fill left out | 146,780 cells flat | 170,840 cells flat (top 47,972, slice 30,717) | 172,398 cells flat | 015, 016 |
+| ECO size | at most 1.5% of cells added or moved |  | slice 274 of 365 (262 new, 12 renamed spare flops, none moved); top 103 of 724 (none moved) | no ECO | slice 381 of 460 (365 new, 16 renamed spare flops, none moved); top 103 of 719 (none moved) | 014 to 017 |
+| ECO route | no router marker, no ECO-routed shape closer to a clock wire than its rule |  | slice and top: no marker after the route's first attempt, none in sign-off's router check; 0 of 18,448 (slice) and 8,265 (top) ECO-routed shapes closer to a clock wire than its rule | | slice and top: no marker after the route's first attempt, none in sign-off's router check; 0 of 23,749 (slice) and 8,532 (top) ECO-routed shapes closer to a clock wire than its rule | 014 to 017 |
+| ECO equivalence | routed netlist equal to the patched RTL |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) |  | slice and top proved (`equiv`, `rtl`, `frozen` pass) | 014 to 017 |
+| Engine size | about 131,000 placed instances (corrected to about 145,000 by the trial synthesis) | 145,638 cells flat (top 48,290 after the fix, slice 24,337), taps and fill left out | 146,784 cells flat | 170,840 cells flat (top 47,972, slice 30,717) | 172,398 cells flat | 017, 015, 016 |
 | `BANKS` | 6 to 10, nearest 131,000 | 6 (3,072 buckets, 27 SRAMs) | 6 | 8 (4,096 buckets, 35 SRAMs) | 8 | 001, 011 |
 | Slice utilization at start | 46% | 46.1% (80 x 137.7 um) | frozen | 45.9% (80 x 172.26 um) | frozen | 002, 011 |
 | Channels between partitions | at most 12 um | 11.97 um between slices, on the L outline | frozen | 11.97 um between slices, on its own L (362.88 x 406.08 um) | frozen | own checks |
-| SLVT share | at most 35% | top 8.3%, slice 11.3%, whole 10.3% | top 8.5%, slice 11.8%, whole 10.7% | top 6.3%, slice 14.7%, whole 12.3% | top 6.5%, slice 15.2%, whole 12.8% | 015, 016, own checks |
-| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both 1.77% | top 1.43%, both 1.77% | slice 0.37%, top 1.44%, both 1.80% | top 1.44%, both 1.80% | 015, 016 |
-| Power, TT |  | slice 40.8 mW, top 196.3 mW with the slices | slice 40.8 mW, top 196.5 mW | slice 52.3 mW, top 242.3 mW | slice 52.4 mW, top 242.6 mW | 014 to 016 |
+| SLVT share | at most 35% | top 8.3%, slice 11.3%, whole 10.3% | top 8.5%, slice 11.8%, whole 10.7% | top 6.3%, slice 14.7%, whole 12.3% | top 6.5%, slice 15.2%, whole 12.8% | 017, 015, 016, own checks |
+| Static IR drop, 4.0 mW a map SRAM and at least 2.0 mW a bank or FIFO SRAM | at most 3% (slice 1%, top 2%) | slice 0.39%, top 1.43%, both 1.77% | top 1.43%, both 1.77% | slice 0.37%, top 1.44%, both 1.80% | top 1.44%, both 1.80% | 017, 015, 016 |
+| Power, TT |  | slice 40.8 mW, top 196.3 mW with the slices | slice 40.8 mW, top 196.5 mW | slice 52.3 mW, top 242.3 mW | slice 52.4 mW, top 242.6 mW | 014 to 017 |
 | Coverage | 90% of lines and branches | top 100% and 99.8%, slice 100% and 100% | the same | top 100% and 99.8%, slice 100% and 100% | the same | `make ci`, sign-off runs of 014 to 016 |
 | Mutants caught, design bench alone | 85% of 30, 70% of 20 | top 28 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 27 of 30 and 19 of 20 | top 28 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | top 29 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 | `make ci`, sign-off runs of 014 to 016 |
-| Sign-off | SIGNOFF PASS at every level | slice (29 checks) and top (30) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | slice (29) and top (29) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | 014 to 016 |
+| Sign-off | SIGNOFF PASS at every level | slice (29 checks) and top (30) SIGNOFF PASS | slice (30) and top (31) SIGNOFF PASS | slice (29) and top (29) SIGNOFF PASS | slice (30) and top (30) SIGNOFF PASS | 014 to 017 |
 
 ## Status
 
@@ -68,7 +69,7 @@ says that one `make signoff` (the base and its ECO revision) and one
 `make signoff-b8` (the derivative and its ECO revision) from a clean
 checkout with an empty build folder gave SIGNOFF PASS on all eight
 configurations, with signoff/pending empty and every own check passing. The
-base's pass has been made at this commit's RTL (run 016), and the
+base's pass has been made with this commit's flow (run 017), and the
 derivative's has not.
 
 What this commit holds, from runs 013 to 016:
@@ -91,30 +92,37 @@ What this commit holds, from runs 013 to 016:
   ECO A routed clean in its first attempt. A flag clear of ECO A longer than
   180 um gets a second buffer, which the derivative's bank 7 needed for the
   slew limit.
-* The tops' repair and fix (run 015). Routed only where the repair had
-  changed them, the repair's new nets left 8 router markers beside clock
-  wires in a crowded band north of `u_slice2` and `u_slice3`, with the clock
-  wires held fixed or free. The repair now routes every net again, globally
-  and in detail, and both tops routed to no marker in one attempt. A new
-  fix stage then mends the slew misses that the new route moves (the base
-  top's `reg_wdata[4]` read 329.8 ps at SS against 320 in sign-off) with
-  buffers and resized cells as an ECO on the repaired database; the final
-  stage and ECO B start from its database.
-* The base top gives SIGNOFF PASS (30 checks; setup +10.6 ps at SS, hold
-  +0.5 ps at FF, 196.3 mW at TT with the slices), and every own check
-  passes on it: flat timing over both levels in both modes and three
-  corners (worst setup +10.6 ps, hold +0.5 ps), scan shift, X propagation,
-  SLVT share (8.3% at the top, 10.3% flat) and the channels.
+* The tops' repair (run 015). Routed only where the repair had changed
+  them, the repair's new nets left 8 router markers beside clock wires in
+  a crowded band north of `u_slice2` and `u_slice3`. The repair now routes
+  every net again, globally and in detail, and both tops routed to no
+  marker in one attempt.
+* The fix in rounds (run 017). After the repair's new route, each round
+  extracts the top and holds it against a guard: the worst slew and
+  capacitance slack at least 3% of the limit, setup and hold at least
+  2 ps. A round outside it repairs slew and capacitance at 10%, upsizes
+  each driver still over 90% of the slew limit, repairs hold (and setup,
+  if it missed) at 5 ps, and routes the changed nets as an ECO; the next
+  round judges the result. The same rounds run on ECO B's database with
+  the ECO slice's views, whose register-data inputs carry ECO A's loads.
+* The base and its ECO revision rebuilt from an empty build folder (run
+  017): `make signoff` ended with every step passed. The base top gives
+  SIGNOFF PASS (30 checks; setup +11.7 ps at SS, hold +5.1 ps at FF, worst
+  slew 285.2 ps at SS, 196.3 mW at TT with the slices), and the ECO top
+  SIGNOFF PASS (31 checks; +11.9 ps, +5.1 ps, 103 of 724 cells). Every own
+  check passes on both: flat timing over both levels in both modes and
+  three corners (worst setup +11.7 and +8.2 ps, hold +5.1 and +4.9 ps),
+  scan shift, X propagation, SLVT share, the channels, IR drop and, on the
+  ECO levels, clock spacing.
 * The derivative's top gives SIGNOFF PASS (29 checks, recorded with
   `--record`; setup +1.7 ps, hold +3.0 ps, 242.3 mW). Its first run failed
   only the record check, since setup and wire length had moved from run
   011's figures (+33.1 ps, 373,241 um). Its flat timing reads worst setup
   +12.0 ps and hold +3.0 ps; its scan, X-propagation, Vt and outline checks
   were not finished in this run.
-* ECO B on the fixed base top: 103 cells added, none moved, the five gates
-  of the base stall rule swept (the `[frozen]` exceptions name them), no
-  router marker in 1,654 s. The ECO top gives SIGNOFF PASS (30 checks,
-  recorded; setup +11.1 ps, hold +0.5 ps, 103 of 724 cells).
+* ECO B on the fixed base top (run 017): 103 cells added, none moved, the
+  five gates of the base stall rule swept (the `[frozen]` exceptions name
+  them), no router marker after the first attempt, 1,103 s.
 * The derivative's ECO revision (run 016). ECO A on the derivative's
   slice wrote the same database as in run 014, whose sign-off stands
   (SIGNOFF PASS, 30 checks). ECO B on the fixed derivative top added 103
@@ -122,42 +130,46 @@ What this commit holds, from runs 013 to 016:
   to no marker in its first attempt. The ECO top gives SIGNOFF PASS (30
   checks, recorded; setup +1.9 ps, hold +3.0 ps, 242.6 mW, 103 of 719
   cells).
-* Every own check passes on the base ECO revision, the derivative and the
-  derivative's ECO revision (run 016): flat timing in six modes and
+* Every own check passes on the derivative and the derivative's ECO
+  revision (run 016): flat timing in six modes and
   corners, scan shift, X propagation, SLVT share, channels and, on the ECO
   levels, clock spacing.
 * Static IR drop at the top on the stated macro power (4.02 mW for each map
   SRAM, 5.51 mW for the record FIFO's SRAM, the slices at their own runs'
-  power): the base top 1.431% on VDD and 1.287% on VSS, 1.771% and 1.678%
-  with the slice added (run 015, the fixed top's sign-off run and
-  scripts/ir_drop_sum.py); the ECO revision 1.773% and 1.679%, the
-  derivative 1.796% and 1.705%, the derivative's ECO revision 1.797% and 1.707%
-  (run 016).
+  power): the base top 1.431% on VDD and 1.287% on VSS, 1.771% and 1.677%
+  with the slice added, and the ECO revision 1.773% and 1.679% (run 017,
+  the sign-off runs and scripts/ir_drop_sum.py); the derivative 1.796% and
+  1.705%, the derivative's ECO revision 1.797% and 1.707% (run 016).
 
 Open and known weak points:
 
-* ECO A's route on the base slice leaves 256 markers after three attempts
-  (run 014). 201 name a clock-rule obstruction that the script had already
-  taken out: the router keeps the obstructions that it read at its first
-  attempt, so the later attempts repeat. Sign-off's router check finds none
-  on the written database, and the own clock-spacing check finds no shape
-  closer than the rule, but the script's count does not tell the kinds
-  apart, and the two later attempts took 2,618 of the step's 4,078 s in
-  the second base pass.
-* The base top's hold at FF is +0.5 ps at sign-off (a scan input in the
-  decoder), and the derivative top's setup at SS +1.7 ps (+1.9 ps in its
-  ECO revision; the record output's spare data through the FIFO SRAM's
-  typical-only view). Both pass, with little left.
-* The fix stage and ECO B route incrementally over the whole top: the
-  router's first two passes visit every tile, so each took 28 to 47
-  minutes for a handful of nets.
+* The derivative has not been built with the fix in rounds. Its tops and
+  their sign-off (runs 015 and 016) come from the single fix pass that
+  came before, which missed on other machines for the base; its top's
+  setup of +1.7 ps at SS lies under the rounds' guard of 2 ps. Built now,
+  its tops would go through the rounds, and their figures would change.
+* Routes of the same inputs differ between machines: on this machine the
+  slices' setup read +52.3 and +8.1 ps (base and ECO slice, run 017)
+  where run 014 read +50.7 and +10.8 ps, and the flow of d16ac37 passed here (run 016) and
+  missed by 0.5 ps of hold and 2.5 ps of slew elsewhere. The rounds judge
+  each machine's own route, but the other margins are a few ps: the ECO
+  slice's setup (+8.1 ps, bank 1's carry register, captured on the ungated
+  leaf ahead of the bank's gated leaf), the tops' hold (+5.1 ps, the map
+  write data into the low map SRAM) and the derivative top's setup. The
+  cause of the difference was not looked into.
+* In run 014 ECO A's route on the base slice left 256 markers after three
+  attempts, most against clock-rule obstructions that the script had
+  already taken out, since the router keeps the obstructions that it read
+  at its first attempt; sign-off's router check found none. In run 017 it
+  routed to no marker in its first attempt.
+* The fix's rounds and ECO B route incrementally over the whole top: the
+  router's first two passes visit every tile, so a round that repairs
+  takes about 24 minutes for a handful of nets. A round that only reads
+  takes about 80 s.
 * Two mechanisms of the disable rule, the clear kept for a walker that was
   stalled through it and the walker's room masked until that clear reaches
   it, cannot be reached from the ports, and mutants of them pass every bench
   run (doc/verification.rst).
-* The base's ECO slice has +10.8 ps of setup at SS (run 014; +5.6 ps in
-  run 013), on bank 1's carry register, captured on the ungated leaf ahead
-  of the bank's gated leaf.
 * The derivative slice's worst hold is a port input register (+7.3 ps at
   sign-off in run 014), whose long input wires extract below the global
   route's estimate.
@@ -165,21 +177,19 @@ Open and known weak points:
   test chain), and the ECO bench's one-block-a-cycle check on that case has
   a thin margin (doc/verification.rst). The held-slice walk checks a bound
   and does not tell the two stall rules apart at either bank count.
-* Of the two release passes, only the base's has been made at this RTL
-  (run 016, at 1fa3961 from a clean clone with an empty build folder):
-  `make signoff` ended with every step passed and SIGNOFF PASS on all four
-  configurations. Its first top route was stopped by the out-of-memory
-  killer while other work ran beside it, so the figures come from a
-  second invocation in the same folder. The clone lay outside the
-  workspace that holds the locked limits, so its runs marked the lock
-  check not applicable. The base databases equal the working build's byte
-  for byte, but ECO A's database does not, although its markers, report
-  and figures do. `make signoff-b8` has not been run at this RTL. A pass
+* Of the two release passes, only the base's has been made with this
+  flow (run 017): `make signoff` on the working checkout, from a build
+  folder that was empty at the start, ended with every step passed and
+  SIGNOFF PASS on all four configurations, with the lock check passing.
+  It took three invocations: the first two were stopped by hand in the fix
+  stage, whose form then changed, and the third went on from the stages
+  already built. `make signoff-b8` has not been run with this flow. A pass
   needs the machine to itself.
-* Each pass takes about five hours, and the tops' detailed routes, repairs
-  and ECO B routes run one at a time under a lock (23 to 25 GB each), so the
-  two passes do not both end in one session. Only one make may work in a
-  build folder at a time, and only one `b8-` goal may be given to one make.
+* Each pass takes about four to five hours, and the tops' detailed routes,
+  repairs, fix rounds and ECO B routes run one at a time under a lock (23
+  to 25 GB each), so the two passes do not both end in one session. Only
+  one make may work in a build folder at a time, and only one `b8-` goal
+  may be given to one make.
 
 ## Use
 
