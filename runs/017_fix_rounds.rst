@@ -1,5 +1,5 @@
 The top's fix in rounds, judged on each round's own extraction
-=============================================================
+==============================================================
 
 ``make signoff`` at d16ac37, built from a clean checkout on two other
 machines, failed on the base top and its ECO revision, on items that no
